@@ -1,0 +1,513 @@
+=====================================
+Helmsdale-HTP core: specification
+=====================================
+
+The Helmsdale-HTP core (``htp_core``) is the digital part of a hadron-ring
+head-tail monitor. A converter die samples the sum and difference outputs of a
+stripline pickup at 4 GS/s and forwards a window of 64 samples per channel
+around each selected bunch. The core cuts each window into 32 two-sample
+slices, measures the vertical position of every slice as difference over sum,
+removes that slice's turn-averaged position, and sends the result to the
+readout serializer. It also records four tracked bunches over the last 64
+turns for readback after a trigger.
+
+The core is one flat hardened block in sky130hd with twelve
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. It runs on a 100 MHz core clock
+and hands its output to the serializer on an asynchronous 125 MHz link clock.
+It is taped out as revision A0 and respun metal-only as revision B1.
+
+Ports, word formats, the register map and the outcome of every collision are
+given in the Helmsdale-HTP interface document. This document describes how the
+core works and gives the derivations behind its sizes.
+
+Data flow
+=========
+
+Samples flow west to east through six units. A window arrives as 16
+consecutive beats of four samples per channel, and every unit accepts one beat
+per cycle, so no unit ever stalls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+     - Latency (cycles)
+   * - framer
+     - ``htp_framer``
+     - input register, window delimiting, configuration decode, pedestal
+       subtraction, window header
+     - 3
+   * - equalizer
+     - ``htp_equalizer``
+     - polyphase FIR of ``TAPS`` taps per channel
+     - 5
+   * - normalizer
+     - ``htp_normalizer``
+     - slice sums and threshold, two ``htp_divider`` pipelines
+     - 1 + 17
+   * - orbit unit
+     - ``htp_orbit``
+     - subtracts and updates each slice's average (four SRAMs)
+     - 2
+   * - turn buffer
+     - ``htp_turn_buffer``
+     - records four tracked bunches over 64 turns, readback (eight SRAMs)
+     - 1
+   * - packet unit
+     - ``htp_packet``
+     - configuration registers, output framing, ``htp_async_fifo`` to the
+       link clock
+     - 1 + crossing
+
+Beside the samples, every unit passes on a control bus with the beat's valid
+bit, its index in the window, a 5-bit window number, the window header and a
+few markers. The header is a snapshot taken when the window starts: bunch slot,
+reserved header bits, the first-window-of-turn flag, turn number, whether and
+where the turn buffer records the window, the orbit shift and a sequence count.
+Each unit therefore works on the settings that stood at the window's start,
+even when a configuration beat arrives while the window is still in the
+pipeline. Settings that a unit needs late (the orbit shift) travel in the
+header. Settings that are large (the taps, the threshold) are copied into the
+unit's working registers when the window's first beat reaches it, and are only
+used at that stage.
+
+Framer
+======
+
+Windows
+-------
+
+A window is 16 consecutive valid beats, the first with the window-start bit set
+and none of them a configuration beat. A window ends early when, before its
+16th beat, a cycle without ``in_valid``, a configuration beat or a new
+window-start beat arrives. Such a cut window is discarded whole: it produces no
+output words and no orbit or turn-buffer writes. A window-start beat that cuts
+a window starts the next window at once. A data beat outside a window is
+dropped.
+
+The framer knows a window's fate at most 17 cycles after its first beat, when
+the 16th beat has been accepted. The first write that a window causes (word 0
+of the orbit unit) comes at least 25 cycles after the first beat, so the
+verdict is always final before any write. The framer keeps it in a 32-bit
+vector indexed by window number: the bit is cleared when the window starts and
+set when its 16th beat is accepted. The orbit unit, the turn buffer and the
+packet unit commit a beat only while its window's bit is set. A window number
+is reused only after 32 further window starts, which is later than the last
+commit of the earlier window even when every window in between is cut after
+one beat.
+
+Pedestals
+---------
+
+Samples are 10-bit offset codes. The framer subtracts a programmable 10-bit
+pedestal per channel, giving 11-bit signed samples (−1023 to +1023).
+
+Turns, recording and freeze
+---------------------------
+
+The framer counts turns on ``turn_marker``. A window whose start beat is
+sampled in the same cycle as the marker belongs to the new turn. The first
+window that starts in each turn carries the first-window-of-turn flag; after
+reset the turn number is 0 and the first window carries the flag.
+
+The turn buffer records only while the framer's recording state is
+*recording*. After reset it is *idle*. A write of the arm bit makes it
+*recording* at once, from any state, and clears the record's valid bits in
+order with the windows. ``freeze`` sampled high while recording sets *freeze
+pending*, and the next turn marker then makes the state *frozen*, so the record
+holds the last 64 complete turns. Only another arm write leaves *frozen*.
+Readback requests and all other configuration writes leave the record
+untouched.
+
+A window is recorded when the state is *recording* at its start and its slot
+matches an enabled entry of the track register; the lowest matching entry
+gives the track number.
+
+Markers in order
+----------------
+
+Four events travel down the control bus in order with the windows, so that
+they act on exactly the windows that came before them: a new turn (with its
+number, and whether it is recorded), arm, orbit clear, and a readback request.
+For example, an orbit clear sent while a window is still in the pipeline
+reaches the orbit unit after that window's last word, and the window after the
+clear seeds its averages afresh.
+
+Equalizer
+=========
+
+Per channel and window, let x[n], n = 0 to 63, be the pedestal-corrected
+samples, with x[n] = 0 for n < 0. The equalizer computes
+
+.. math::
+
+   y[n] = \sum_{j=0}^{T-1} h[j] \, x[n-j]
+
+where T = ``TAPS`` and h[j] are the 12-bit signed taps of the channel. Beat b
+produces y[4b] to y[4b+3], so each channel needs 4T multiply-accumulates per
+cycle: 64 for both channels at the planned 8 taps. Each output is rounded half
+up and saturated to 16 bits, e[n] = sat16((y[n] + 32) >> 6) with an arithmetic
+shift. A tap of 0x400 (1.0 in the taps' ten fraction bits) therefore gives
+e[n] = 16 x[n]. No history crosses a window boundary.
+
+The taps sit in shadow registers and are copied into the equalizer's working
+registers, behind a clock gate, when a window's first beat enters the unit. The
+multiply-accumulates are split over five stages: partial products, two stages
+of carry-save compression, the final adders, and rounding with saturation.
+
+``TAPS`` is a parameter of 4 to 10 that sets the core's size. Its default is 8.
+
+Normalizer
+==========
+
+Slice s (0 to 31) takes samples 2s and 2s+1, so beat b gives slices 2b and
+2b+1. The normalizer forms the 17-bit signed sums
+
+.. math::
+
+   \Sigma_s = e_\Sigma[2s] + e_\Sigma[2s+1], \qquad
+   \Delta_s = e_\Delta[2s] + e_\Delta[2s+1]
+
+A slice is valid when Σ is at least the threshold T, where T is the threshold
+register with 0 read as 1, so Σ is always positive in a division. An invalid
+slice gives the flag code 8000h. A valid slice gives the 16-bit signed fraction
+
+.. math::
+
+   P_s = \operatorname{sign}(\Delta_s) \left\lfloor \frac{|\Delta_s| \, 2^{15}}{\Sigma_s} \right\rfloor
+
+saturated to ±7FFFh when |Δ| ≥ Σ. A valid result is never 8000h, so the code
+is free to mark flagged slices all the way to the output.
+
+Each of the two dividers takes one slice per cycle and produces one quotient
+bit per stage: a first stage detects saturation and takes magnitudes, fifteen
+stages produce the fraction bits, and a last stage applies the sign. One bit
+per stage keeps every stage near one 18-bit add-subtract, well inside the
+7.7 ns budget; two bits per stage would need about 7.1 ns of cells alone.
+
+Orbit unit
+==========
+
+The orbit unit keeps a 16-bit average A for every slot and slice, 128 x 32 in
+all. Word w of a window (slices 2w and 2w+1) lives in macro w mod 4 at address
+slot x 4 + w / 4, slice 2w in the low half. A 128-bit mask in flip-flops marks
+the slots that hold averages. The mask is cleared by reset and by an orbit
+clear.
+
+The average of a word is read on port 1 two cycles before the word's positions
+arrive, using the slot from the header, and captured in a flip-flop next to
+the macro. With the slot's mask bit S sampled at word 0, the position P and the
+stored average A, each slice is handled as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Output
+     - New average
+   * - P = 8000h (flagged)
+     - 8000h
+     - A if S, else 8000h
+   * - S = 0, or A = 8000h
+     - 0
+     - P (the slice seeds)
+   * - otherwise, d = P − A
+     - d saturated to ±7FFFh
+     - A + ((d + 2^(k−1)) >> k), with 2^(k−1) read as 0 for k = 0
+
+The shift k (0 to 7) comes from the window's header. The update rounds half
+up, so the average moves whenever d lies outside [−2^(k−1), 2^(k−1) − 1], and
+stays put inside that dead zone. For k = 4 a slot seeded at 1000 whose position
+stays at 1010 settles at 1003, and for k = 7 at 1000 (the step of 10 is inside
+the dead zone of −64 to 63). The new average lies between A and P, so it is
+never 8000h.
+
+Every word of a window whose verdict bit is set is written back on port 0. A
+single net, ``orbit_we``, enables the port-0 writes of all four macros and,
+with word 0, sets the slot's mask bit. The read-to-write distance is three
+cycles, so a window for the same slot that follows at once reads the updated
+averages, and a macro's two ports are never active on one address in one cycle
+(port 1 of macro m reads in cycles w ≡ m, port 0 writes three cycles later).
+
+Nothing that the core sends depends on SRAM contents that were never written:
+a slot whose mask bit is clear ignores the read data, and within a slot every
+word is written by the window that sets the bit.
+
+Turn buffer
+===========
+
+The record holds 4,096 words, indexed r = {track, turn[5:0], w}. A tracked
+window's word w of turn t goes to macro {track, t[0]} at address {t[5:1], w},
+on port 0. The words recorded are the ones sent on the output, after orbit
+subtraction.
+
+Each record (track, turn) has a valid bit. An arm clears all 256. A new turn
+that is recorded clears its four bits, one per track. The 16th write of a
+window sets its bit. A later window of the same slot in the same turn
+overwrites the record.
+
+A readback request names a first record index and a word count (up to 4,096).
+The turn buffer streams the words in order from port 1, one per cycle while the
+packet unit takes them. A word of a record whose valid bit is clear is replaced
+by a status word that names the index, so a turn whose tracked window was cut,
+or which was never recorded since the last arm, never reads back as old data. A
+record is busy while its turn is the current, recorded turn, or while a window
+is writing it. The stream waits at a busy record, so all 16 words of a record
+come from one window, and port 1 never reads an address that port 0 writes in
+the same cycle.
+
+Packet unit
+===========
+
+The packet unit holds the configuration registers and builds the output. A
+completed window gives one header word and 16 data words. Register reads and
+the readback stream give readback and status words.
+
+The output FIFO has 16 entries, each two words wide with a bit that marks the
+second word valid. The core side writes a window's words in pairs: (header,
+D0), (D1, D2) up to (D13, D14), and D15 with a readback word if one is ready,
+else alone. The last data word therefore never waits for a later window. A
+readback word may also take a whole entry in a cycle without window words, but
+only while the write side counts at most two occupied entries. The link side
+sends the first word of an entry and then the second, one word per link cycle.
+
+Throughput and latency
+======================
+
+A window of 64 samples per channel takes 16 beats, and windows can arrive
+back to back, which sustains 6.25 million windows per second against the 5.56
+million that 128 slots at a 43.4 kHz revolution frequency need. The core side
+writes nine FIFO entries per window, and the link carries 20 words in 160 ns
+against 17 needed, so three link slots per window remain for readback.
+Reading all 4,096 record words at one word per window slot takes 4,096
+windows, about 32 full turns, or far less when windows leave gaps.
+
+The window latency runs from the sampling of a window's last beat to its last
+data word on ``out_data``. The limit is 40 core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Core cycles
+   * - input register, delimiting, pedestal
+     - 3
+   * - equalizer
+     - 5
+   * - slice sums and threshold
+     - 1
+   * - dividers, one quotient bit per stage
+     - 17
+   * - orbit subtraction
+     - 2
+   * - pairing and FIFO write
+     - 1
+   * - two synchronizer stages, read and output register at 8 ns
+     - 4
+   * - total planned
+     - 33
+   * - margin for FIFO occupancy and clock phase
+     - 7
+
+The testbench measures the latency of every window and the core cycles per
+window over a sustained run of back-to-back windows with readback running.
+
+Memories
+========
+
+All twelve macros are ``sky130_sram_2kbyte_1rw1r_32x512_8`` (683.1 x 416.5 um)
+behind the wrapper ``htp_sram_512x32``. Port 0 is read-write with its pins on
+the bottom and left edges; port 1 is read-only with its pins on the top and
+right edges. Read data appears after the falling edge, so it gets about half a
+period to reach its capture flip-flop, which sits next to the macro with no
+logic in front. The wrapper asserts in simulation that its two ports never
+access one address in one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Contents
+     - Port 0
+     - Port 1
+   * - ``u_orbit/u_ram0`` to ``u_ram3``
+     - averages, word w of slot s at macro w mod 4, address 4s + w/4
+     - write back
+     - read ahead
+   * - ``u_turn/u_ram0`` to ``u_ram7``
+     - record, word w of track k, turn t at macro {k, t[0]}, address
+       {t[5:1], w}
+     - record write
+     - readback
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period, func
+     - Period, shift
+   * - ``core_clk``
+     - port, from the PLL
+     - 10.0 ns
+     - 50 ns
+   * - ``link_clk``
+     - port, from the serializer
+     - 8.0 ns
+     - 50 ns
+
+The clocks are asynchronous. The only data crossing is the output FIFO, with
+Gray-coded pointers through two-stage ``htp_sync`` synchronizers, bounded by a
+maximum delay of 8.0 ns without clock latency and with the hold check removed.
+The reset levels also cross, each through an ``htp_sync``.
+
+``rst_n`` is synchronous to ``core_clk``. The input register takes a beat
+whenever ``in_valid`` is high and ``rst_n`` is sampled high at the same edge.
+The rest of the core domain is reset by a register that samples ``rst_n``.
+``link_rst_n`` is asynchronous and resets the link domain through an
+``htp_reset_sync``, which asserts at once and releases after two link clock
+edges.
+
+Reset of the core domain alone
+  Everything in flight is lost: the pipeline, the FIFO write side, the seeded
+  mask, the record's valid bits and recording state, and the configuration
+  registers, which return to their reset values. The link side sees the core
+  reset through its synchronizer, holds ``out_valid`` low and empties its side
+  of the FIFO. The first beat accepted is the one with ``in_valid`` high at the
+  first rising edge at which ``rst_n`` is sampled high; a window that starts
+  there is processed normally.
+
+Reset of the link domain alone
+  ``out_valid`` falls at once and the link side's pointers clear. The core side
+  keeps processing windows and updating averages, sees the link reset through
+  its synchronizer, holds its write pointer at 0 and drops every finished
+  word, counting it in the status register. After the link reset ends (as seen
+  in the core domain) it drops the rest of the window in progress and resumes
+  with the next header, so the serializer never receives data words without
+  their header. Readback words finished after that point are sent.
+
+``rst_n`` must be low for at least four core cycles and ``link_rst_n`` for at
+least four link cycles, so that each reset is seen across the crossing while
+the other side's pointer is already at rest.
+
+Modes
+-----
+
+In ``func`` both clocks run at speed with ``scan_en`` and ``test_mode`` at 0.
+In ``shift`` both clocks run at 20 MHz with ``scan_en`` and ``test_mode`` at 1,
+and both reset ports are held inactive. Every flip-flop except the first stage
+of a synchronizer is a scan flop, in eight chains balanced within 10%, with a
+lockup latch wherever a chain passes from one clock to the other. With
+``test_mode`` at 1 every reset synchronizer passes its reset input straight
+through, so shifted data never reaches an asynchronous clear. Clock gates are
+``sky130_fd_sc_hd__sdlclkp`` behind ``htp_clock_gate``, one per unit enable,
+with the test enable driven by ``scan_en``.
+
+Floorplan
+=========
+
+The die is a 1.3:1 rectangle. The sampling PLL takes the north-west corner:
+350 x 350 um with a 10 um halo, blocked for cells, routing and power on every
+layer. Signals route on met1 to met4; the power grid uses met1 rails, met4
+vertical straps and met5 horizontal straps.
+
+The twelve macros form a field of three columns by four rows in the north-east,
+unrotated, with 40 um channels between columns, 60 um channels between rows, a
+60 um channel along the north core edge and a 40 um channel along the east
+edge. The edge channels exist because port 1's pins (read data on the top edge,
+address and select on the right edge) need rows beside them for their capture
+flip-flops; without them a read-data wire of over 300 um would exceed the
+macro's 27.6 fF output limit. The west column holds the orbit unit's macros,
+next to the dividers; the other two hold the turn buffer's.
+
+The field measures 3 x 683.1 + 2 x 40 + 40 = 2,169 um by
+4 x 416.5 + 3 x 60 + 60 = 1,906 um. The datapath takes the strip west of it,
+below the keep-out, with the framer at the input pins, the equalizer east of it
+and the dividers facing the orbit column. The packet unit sits in the band
+below the field at the south-east corner, next to the output pins.
+
+Utilization is defined over the area free of macros, their 10 um halos and the
+keep-out, with the rows left in the channels counted as free. For 1.0 mm2 of
+cells at 55%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (mm2)
+   * - 12 macros with halos, 703.1 x 436.5 um each
+     - 3.68
+   * - keep-out, 360 x 360 um
+     - 0.13
+   * - free area for 1.0 mm2 at 55%
+     - 1.82
+   * - die, 2,710 x 2,085 um
+     - 5.65
+
+That leaves a strip of 541 um west of the field and a band of 179 um below it.
+The outline is recomputed from the measured cell area after the first
+synthesis and frozen at RTL freeze. Below about 0.8 mm2 of cells the south band
+falls under 100 um and no longer holds the packet unit, and the arrangement
+must then be revised. Sign-off's utilization counts the whole core, so the
+project's own floorplan check measures it by this definition.
+
+Power
+-----
+
+The met5 straps run east-west across the macros and join their met4 rings;
+they are fed at both ends on the west and east edges, where the chip's ring
+abuts. The static drop limit is 3% per rail (54 mV at 1.8 V), with 5 mW for
+each SRAM (60 mW for twelve).
+
+Spare cells
+-----------
+
+Spare cells are placed after global placement in mixed groups on a 150 um grid
+over the standard-cell area, at least 2% of all instances. Each group holds two
+scan flip-flops clocked from a ``core_clk`` leaf and stitched into a chain,
+and NAND, NOR, AND, OR, XOR, multiplexer, AOI, OAI and inverter cells with
+their inputs tied off.
+
+Timing budget
+=============
+
+At the slow corner (ss, 1.60 V, 100 C) a core path has 10.0 ns less 0.3 ns of
+uncertainty, 1.15 ns of scan flip-flop clock-to-output and setup
+(``sdfxtp_1``), about 0.3 ns of clock skew with gated branches, and 5% derate
+on the rest:
+
+.. math::
+
+   (10.0 - 0.3 - 1.15 - 0.3) \times 0.95 \approx 7.8 \text{ ns}
+
+Every stage is designed against 7.7 ns of logic and wire. The SRAMs have only a
+typical view and take a 10% derate. Port budgets are 5.0 ns on the sample
+inputs, 4.0 ns on reset, turn marker and freeze, and 3.5 ns on the outputs.
+Placed timing at the slow corner, with scan flops, clock gates, derates and
+uncertainty in, must come within 5% of the period before routing starts.
+
+Revision B1
+===========
+
+A0 tapes out first. B1 adds two functions with spare cells and metal only; no
+base cell is added, moved, resized or removed, and the clock tree stays as
+built.
+
+1. A turn whose first window carries the kick bit writes no orbit average and
+   seeds no slot, which keeps injection oscillations out of the stored orbit.
+2. A sticky framing-error status bit is set when a window is cut short or a
+   data beat directly follows a window's 16th beat, and is cleared by any
+   configuration write.
+
+A0 prepares both: it registers the header's reserved bits and echoes them in
+the output header, carries the first-window-of-turn flag and the turn with
+every window to the orbit unit, keeps a beat counter and the cut pulse in the
+framer, keeps the single ``orbit_we`` net, and reserves bit 19 of the status
+register. Because the kick decision travels with the windows, a kick turn's
+last windows are still blocked when they reach the orbit unit after the next
+turn marker.
