@@ -318,10 +318,13 @@ A write to READBACK starts a stream of record words r = first, first + 1, and
 so on modulo 4,096, for the given count. A new write replaces a stream that is
 still running. A record word is a readback word with the stored data, or a
 status word when the record (track, turn) has not been written completely
-since the last arm. Words of a record that is being written wait until its
-window's 16 writes are done; the current turn's records wait while that turn
-is recorded. Readback and status words fill link slots that window words leave
-free, so a stream never delays a window.
+since the last arm. The stream waits at the first word it reads of a record
+while that record is being written (until its window's 16th write) or belongs
+to the current, recorded turn (until the next turn marker). After that first
+word it does not wait, and a word of a record that has meanwhile been cleared
+or started again is sent as a status word, so the data words of one record
+always come from one window. Readback and status words fill link slots that
+window words leave free, so a stream never delays a window.
 
 Where requests meet
 ===================
@@ -385,7 +388,18 @@ Resets
        updating averages; finished words are dropped and counted in
        STATUS.dropped
    * - ``link_rst_n`` high again
-     - the link domain leaves reset at the second rising ``link_clk`` edge;
-       the core side resumes with the next window header that is ready after
-       it has seen the release (two core edges later); data words of a window
+     - the link domain leaves reset at the second rising ``link_clk`` edge and
+       then waits until it has seen the core side empty its write side; the
+       core side resumes with the next window header that is ready after it
+       has seen the release (two core edges later); data words of a window
        whose header was dropped are dropped too
+
+Words that are already in the FIFO when ``link_rst_n`` falls, and words
+written in the two or three core cycles before the core side sees the link
+reset, are lost without being counted. STATUS.dropped counts only the words
+that the core side drops itself.
+
+A few orderings inside one cycle are fixed as follows. ``freeze`` sampled with
+``turn_marker`` only sets freeze pending, so the turn that begins there is
+still recorded. An ARM write wins over ``freeze`` in the same cycle and clears
+freeze pending. The first window after reset has sequence count 0.

@@ -226,10 +226,11 @@ never 8000h.
 
 Every word of a window whose verdict bit is set is written back on port 0. A
 single net, ``orbit_we``, enables the port-0 writes of all four macros and,
-with word 0, sets the slot's mask bit. The read-to-write distance is three
-cycles, so a window for the same slot that follows at once reads the updated
-averages, and a macro's two ports are never active on one address in one cycle
-(port 1 of macro m reads in cycles w ≡ m, port 0 writes three cycles later).
+with word 0, sets the slot's mask bit. A word is written four cycles after
+its average was read, so a window for the same slot that follows at once reads
+the updated averages, twelve cycles later. A macro's two ports can be active in
+one cycle, but then on words w and w + 4 of a slot, or on different slots, and
+never on one address.
 
 Nothing that the core sends depends on SRAM contents that were never written:
 a slot whose mask bit is clear ignores the read data, and within a slot every
@@ -252,11 +253,18 @@ A readback request names a first record index and a word count (up to 4,096).
 The turn buffer streams the words in order from port 1, one per cycle while the
 packet unit takes them. A word of a record whose valid bit is clear is replaced
 by a status word that names the index, so a turn whose tracked window was cut,
-or which was never recorded since the last arm, never reads back as old data. A
-record is busy while its turn is the current, recorded turn, or while a window
-is writing it. The stream waits at a busy record, so all 16 words of a record
-come from one window, and port 1 never reads an address that port 0 writes in
-the same cycle.
+or which was never recorded since the last arm, never reads back as old data.
+
+A record is busy while its turn is the current turn and that turn is recorded
+(after an arm the turn in progress counts as recorded), or while a window has
+written its word 0 but not yet its word 15. The stream waits while the record
+is busy only at the first word it reads of each record. Past that word it
+never waits: each further word is data if the record is still valid and not
+busy, and a status word otherwise. A new turn that clears a record in the
+middle of its readback therefore turns the rest of it into status words, and a
+record never reads back with data from two windows. Port 1 is not read for a
+word of a busy record, so it never reads an address that port 0 writes in the
+same cycle.
 
 Packet unit
 ===========
