@@ -135,3 +135,99 @@ layout run that covers the case.
      - medium
      - the core side drops window words until the next header
      - ``link_reset``
+   * - R3-1
+     - The first synthesis measured 0.47 mm2 of cells at 8 taps and 0.52 mm2
+       at 10; at 55% the outline formula gives a 2,488 x 1,914 um die, which
+       cannot hold the 2,169 x 1,906 um SRAM field with the keep-out beside it,
+       and the planned outline gives 31%
+     - high
+     - TAPS set to its largest value of 10; the die is the smallest 1.3:1 one
+       that holds the field, the keep-out and a 60 um south band; the packet
+       unit takes the band's east end; utilization stays under 55% and is
+       listed as a miss
+     - the floorplan check's utilization figure, run records r01 and r02
+
+The revised outline and the specification as a whole then had a second
+review of the same kind, which added the findings R3-2 to R3-12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-2
+     - A STATUS read right after a READBACK write lands among the record words,
+       with the same type, and the host files it under a record index
+     - high
+     - a read request is answered only when no stream is pending or running;
+       otherwise it is lost and counted
+     - ``config`` (read during a stream)
+   * - R3-3
+     - Both resets low at power-up: the link side waits for a write-side flush
+       that a core side held in reset might never show
+     - high
+     - the write side's flush includes the core reset, so either reset may be
+       released first
+     - every bench run starts from both resets; ``core_reset`` and
+       ``link_reset``
+   * - R3-4
+     - The half-cycle SRAM read path is timed on a typical view with 10%
+       derate; a macro more than 1.1 times slower at ss would fail
+     - high
+     - none in the design; the slack is marked as an estimate in the
+       specification and in every timing record
+     - listed as an estimate in the run records
+   * - R3-5
+     - The specification's floorplan still gave the planned 2,710 x 2,085 um
+       die, 60 um row channels and 54 mV without saying at which corner
+     - medium
+     - floorplan section rewritten from the revised outline; row channels are
+       66.46 um on the 6.9 um grid; drop limit stated for both corners
+     - run record r02
+   * - R3-6
+     - About 300 configuration bits in the packet unit feed the datapath in
+       the west strip across a 60 um band
+     - medium
+     - none yet: the flat placement puts each register by its loads, so only
+       the 32-bit read path crosses; to be confirmed on the congestion map
+     - first global-route run (not run yet)
+   * - R3-7
+     - Spare groups were not sized, and a spare flop on a gated leaf misses
+       events
+     - medium
+     - 29 cells and a tie per group, flops on the ungated tree
+     - the floorplan check's spare count
+   * - R3-8
+     - B1's framing-error bit has no read path in A0
+     - medium
+     - B1 builds the flop, its set and clear and the read-mux term from
+       spare cells next to the packet unit; STATUS bit 19 is free in A0
+     - revision B1 (not built yet)
+   * - R3-9
+     - B1 kick rule when a turn's first window is cut was open
+     - medium
+     - the first window start of the turn decides, cut or not
+     - revision B1 (not built yet)
+   * - R3-10
+     - A tracked slot complete and then cut in one turn: the specification
+       kept the record, the interface said status words
+     - medium
+     - interface reworded: the complete window's record stays
+     - ``freeze``
+   * - R3-11
+     - Latency table and readback rule: a readback entry admitted in a free
+       cycle sits ahead of a later D15
+     - low
+     - interface states up to four link cycles of delay; the workload run
+       measures the worst latency with readback running
+     - ``workload``
+   * - R3-12
+     - Same-cycle outcomes missing: marker and freeze at the first edge after
+       reset, reads beside a marker, READBACK counts above 4,096
+     - low
+     - each stated in the interface
+     - ``turns``, ``core_reset``

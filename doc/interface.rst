@@ -312,7 +312,13 @@ Readback
 
 A read request gives one readback word with the register's value after all
 earlier configuration beats. Up to four read words wait in a queue; a request
-that finds the queue full is lost and counted in STATUS.dropped.
+that finds the queue full is lost and counted in STATUS.dropped. Register
+values and record words are both readback words, so a read request is answered
+only while no record stream is pending or running. A request that arrives
+after a READBACK write and before that stream's last word has left the turn
+buffer is lost and counted in STATUS.dropped. Reads queued before a READBACK
+write leave before the stream, so words always leave in the order of their
+requests.
 
 A write to READBACK starts a stream of record words r = first, first + 1, and
 so on modulo 4,096, for the given count. A new write replaces a stream that is
@@ -361,10 +367,18 @@ Where requests meet
      - the cut window writes nothing; the second window processes normally
    * - the same tracked slot twice in one turn
      - the later window's words replace the record
-   * - a tracked window cut in some turn
+   * - a tracked window cut in some turn, with no complete window of its
+       slot in that turn
      - that turn's record of that track reads back as status words
+   * - a tracked window cut after a complete window of its slot in the same
+       turn
+     - the record keeps the complete window's words and reads back as data
    * - readback and window words competing for the link
-     - window words go first; readback waits
+     - window words are written first; a readback entry written in a cycle
+       without window words can delay a later window's words by up to four
+       link cycles
+   * - register read request during a record stream
+     - lost and counted in STATUS.dropped
    * - register read request with four reads pending
      - the request is lost and counted as a dropped word
 
@@ -399,7 +413,19 @@ written in the two or three core cycles before the core side sees the link
 reset, are lost without being counted. STATUS.dropped counts only the words
 that the core side drops itself.
 
-A few orderings inside one cycle are fixed as follows. ``freeze`` sampled with
+A few orderings inside one cycle are fixed as follows. ``turn_marker`` and
+``freeze`` are taken at the first edge with ``rst_n`` high, like ``in_valid``,
+so a marker there makes the turn counter 1. ``freeze`` sampled with
 ``turn_marker`` only sets freeze pending, so the turn that begins there is
 still recorded. An ARM write wins over ``freeze`` in the same cycle and clears
-freeze pending. The first window after reset has sequence count 0.
+freeze pending. A TURN or STATUS read returns the value after every earlier
+beat and marker, including those of its own cycle. The first window after
+reset has sequence count 0. CLEAR_DROPPED keeps a word dropped in its own
+cycle. A READBACK count above 4,096 wraps past index 4,095 and reads part
+of the record twice.
+
+When both resets are low together, as at power-up, the link side counts the
+core reset as the write side's flush, so either may be released first.
+``out_valid`` falls within four link cycles of the first core edge that samples
+``rst_n`` low. The core side sees a link reset's release two or three core
+edges after it, depending on the synchronizer.

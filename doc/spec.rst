@@ -54,7 +54,7 @@ per cycle, so no unit ever stalls.
    * - turn buffer
      - ``htp_turn_buffer``
      - records four tracked bunches over 64 turns, readback (eight SRAMs)
-     - 1
+     - 1, beside the output path
    * - packet unit
      - ``htp_packet``
      - configuration registers, output framing, ``htp_async_fifo`` to the
@@ -259,8 +259,9 @@ A record is busy while its turn is the current turn and that turn is recorded
 (after an arm the turn in progress counts as recorded), or while a window has
 written its word 0 but not yet its word 15. The stream waits while the record
 is busy only at the first word it reads of each record. Past that word it
-never waits: each further word is data if the record is still valid and not
-busy, and a status word otherwise. A new turn that clears a record in the
+never waits: each further word is data as long as the record has stayed valid
+and not busy since that first word, and a status word from the first cycle in
+which it was not. A new turn that clears a record in the
 middle of its readback therefore turns the rest of it into status words, and a
 record never reads back with data from two windows. Port 1 is not read for a
 word of a busy record, so it never reads an address that port 0 writes in the
@@ -469,17 +470,21 @@ Power
 
 The met5 straps run east-west across the macros and join their met4 rings;
 they are fed at both ends on the west and east edges, where the chip's ring
-abuts. The static drop limit is 3% per rail (54 mV at 1.8 V), with 5 mW for
-each SRAM (60 mW for twelve).
+abuts. The static drop limit is 3% per rail, with 5 mW for each SRAM (60 mW
+for twelve). Sign-off computes the drop at the typical corner, where 3% of
+1.8 V is 54 mV; the layout's own estimate uses the slow corner's 1.60 V, where
+it is 48 mV.
 
 Spare cells
 -----------
 
 Spare cells are placed after global placement in mixed groups on a 150 um grid
 over the standard-cell area, at least 2% of all instances. Each group holds two
-scan flip-flops clocked from a ``core_clk`` leaf and stitched into a chain,
-and NAND, NOR, AND, OR, XOR, multiplexer, AOI, OAI and inverter cells with
-their inputs tied off.
+scan flip-flops clocked from the ungated ``core_clk`` tree and stitched into a
+chain, and three each of NAND, NOR, AND, OR, XOR, multiplexer, AOI, OAI and
+inverter cells with their inputs tied off: 29 cells and a tie cell. A spare
+flop on a gated branch would miss events while its gate is closed, and the
+tree cannot change in a metal-only respin.
 
 Timing budget
 =============
@@ -494,7 +499,10 @@ on the rest:
    (10.0 - 0.3 - 1.15 - 0.3) \times 0.95 \approx 7.8 \text{ ns}
 
 Every stage is designed against 7.7 ns of logic and wire. The SRAMs have only a
-typical view and take a 10% derate. Port budgets are 5.0 ns on the sample
+typical view and take a 10% derate. The read data's half-cycle path to its
+capture flop is timed with that view, so its slack at the slow corner is an
+estimate: a macro that is slower at ss than 1.1 times its typical delay would
+eat into the half period. Port budgets are 5.0 ns on the sample
 inputs, 4.0 ns on reset, turn marker and freeze, and 3.5 ns on the outputs.
 Placed timing at the slow corner, with scan flops, clock gates, derates and
 uncertainty in, must come within 5% of the period before routing starts.
@@ -508,9 +516,12 @@ built.
 
 1. A turn whose first window carries the kick bit writes no orbit average and
    seeds no slot, which keeps injection oscillations out of the stored orbit.
+   The first window start of the turn decides, even if that window is then
+   cut.
 2. A sticky framing-error status bit is set when a window is cut short or a
    data beat directly follows a window's 16th beat, and is cleared by any
-   configuration write.
+   configuration write. When a configuration beat cuts a window, setting wins,
+   and a STATUS read in that beat already shows the bit.
 
 A0 prepares both: it registers the header's reserved bits and echoes them in
 the output header, carries the first-window-of-turn flag and the turn with
@@ -518,4 +529,6 @@ every window to the orbit unit, keeps a beat counter and the cut pulse in the
 framer, keeps the single ``orbit_we`` net, and reserves bit 19 of the status
 register. Because the kick decision travels with the windows, a kick turn's
 last windows are still blocked when they reach the orbit unit after the next
-turn marker.
+turn marker. B1 builds its two flops (the kick state at the orbit unit and the
+sticky error bit at the packet unit) and about a dozen gates from the spare
+groups, whose two flops each sit on an ungated ``core_clk`` leaf.
