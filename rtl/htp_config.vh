@@ -3,7 +3,7 @@
 `define HTP_CONFIG_VH
 
 // Equalizer taps per channel (4 to 10)
-`define HTP_TAPS 8
+`define HTP_TAPS 10
 
 // Control bus fields
 `define CTL_VALID        0
