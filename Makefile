@@ -1,0 +1,94 @@
+# htp_core build: synthesis (tools/tools.mk), floorplan, power grid, placement and their checks
+
+.DEFAULT_GOAL := place
+
+include tools/tools.mk
+
+FLOW := build/flow
+NETLIST ?= build/synth/htp_core.v
+SDC ?= constraints/func.sdc
+SCAN_FLOW ?= 1
+OPENROAD ?= openroad
+PYTHON ?= python3
+export NETLIST SDC SCAN_FLOW
+export FLOW_DIR := $(FLOW)
+
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+VIEWS := $(FLOW)/views/$(SRAM).lef $(FLOW)/views/$(SRAM)_TT_1p8V_25C.lib
+
+.PHONY: floorplan pdn place picture check-floorplan check-floorplan-fails clean-flow FORCE
+
+floorplan: $(FLOW)/2_pdn.odb
+pdn: $(FLOW)/2_pdn.odb
+place: $(FLOW)/3_place.odb picture
+picture: $(FLOW)/reports/htp_core_placed.png
+
+# SRAM views
+# The kit's Liberty limits address and mask transitions to 0.04 ns, which no
+# driver meets, and its LEF gives no gate area for antenna repair.
+$(FLOW)/views/$(SRAM).lef: $(SRAM_KIT)/lef/$(SRAM).lef
+	mkdir -p $(@D)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+$(FLOW)/views/$(SRAM)_TT_1p8V_25C.lib: $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib
+	mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+# Stage stamps
+# Each stamp holds the checksums of a stage's inputs and changes only with them,
+# so a stage is redone when an input's content changes, not its time.
+define checksum
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+FLOORPLAN_INPUTS := rtl/htp_config.vh flow/settings.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl $(NETLIST) $(VIEWS)
+PDN_INPUTS := flow/settings.tcl flow/pdn.tcl $(FLOW)/1_floorplan.odb
+PLACE_INPUTS := flow/settings.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $(SDC) $(VIEWS) $(FLOW)/2_pdn.odb
+
+$(FLOW)/1_floorplan.sum: $(FLOORPLAN_INPUTS) FORCE
+	$(checksum)
+$(FLOW)/2_pdn.sum: $(PDN_INPUTS) FORCE
+	$(checksum)
+$(FLOW)/3_place.sum: $(PLACE_INPUTS) FORCE
+	$(checksum)
+
+# Stages
+define run_stage
+	@mkdir -p $(FLOW)/logs
+	$(PNR) -exit $(1) > $(FLOW)/logs/$(2).log 2>&1 || { tail -n 40 $(FLOW)/logs/$(2).log; exit 1; }
+endef
+
+$(FLOW)/1_floorplan.odb: $(FLOW)/1_floorplan.sum
+	$(call run_stage,flow/floorplan.tcl,1_floorplan)
+
+$(FLOW)/2_pdn.odb: $(FLOW)/2_pdn.sum
+	$(call run_stage,flow/pdn.tcl,2_pdn)
+
+$(FLOW)/3_place.odb: $(FLOW)/3_place.sum
+	$(call run_stage,flow/place.tcl,3_place)
+	@cat $(FLOW)/reports/place_summary.txt
+
+# Picture, drawn by OpenROAD from the DEF
+$(FLOW)/reports/htp_core_placed.png: $(FLOW)/3_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(FLOW)/logs/picture.log 2>&1 \
+	  || { tail -n 20 $(FLOW)/logs/picture.log; exit 1; }
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(FLOW)/3_place.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW)/3_place.def --netlist $(FLOW)/3_place.v \
+	  --report $(FLOW)/reports/check_floorplan.txt
+
+# The same check must fail on a macro field with one SRAM turned
+check-floorplan-fails:
+	@mkdir -p $(FLOW)
+	@if $(PYTHON) scripts/check_floorplan.py --def tests/cases/macro_turned.def --only macros \
+	  > $(FLOW)/check_floorplan_turned.txt 2>&1; then \
+	  cat $(FLOW)/check_floorplan_turned.txt; echo "check_floorplan passed a turned macro"; exit 1; fi
+	@grep "FAIL macros" $(FLOW)/check_floorplan_turned.txt
+	$(PYTHON) scripts/check_floorplan.py --def tests/cases/macro_field.def --only macros
+
+clean-flow:
+	rm -rf $(FLOW)/1_* $(FLOW)/2_* $(FLOW)/3_* $(FLOW)/logs $(FLOW)/reports $(FLOW)/views

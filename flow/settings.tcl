@@ -1,0 +1,161 @@
+# Layout settings of htp_core, by stage of the flow
+
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# Run
+set design htp_core
+set flow_dir [setting_from_env FLOW_DIR build/flow]
+set netlist [setting_from_env NETLIST build/synth/htp_core.v]
+set sdc_file [setting_from_env SDC constraints/func.sdc]
+set threads [setting_from_env FLOW_THREADS 8]
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set slow_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set site unithd
+set dont_use_cells {
+  sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+}
+
+# SRAM views
+# The Makefile writes run-time copies of the kit's views: the Liberty without the
+# 0.04 ns transition limit on address and mask pins that no driver meets, and the
+# LEF with a gate area on each input so that antenna repair protects its nets.
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set sram_lef $flow_dir/views/$sram_master.lef
+set sram_lib $flow_dir/views/${sram_master}_TT_1p8V_25C.lib
+
+# Outline
+# The core is sized for the cell area at the target utilization of the area free
+# of macros, halos and keep-out: 12 x (703.1 x 436.54) = 3.68 mm2 of macros with
+# halos and 0.13 mm2 of keep-out come on top, at 1.3:1.  The plan's 1.0 mm2 of
+# cells gave 1.82 mm2 free and a 2,709 x 2,084 um core.  Synthesis with TAPS at
+# its largest value of 10 measured 0.52 mm2 with scan flops, which at 55% wants
+# only 2,488 x 1,914 um: less than the SRAM field and the keep-out beside it
+# need.  The core is then the smallest 1.3:1 one that holds the field over a
+# south band of 60 um (22 rows) for the packet unit and the south pins, and
+# utilization stays under the target.
+set cell_area_plan 0.52e6
+set utilization_target 0.55
+set aspect_ratio 1.3
+set core_margin_x 5.52
+set core_margin_y 5.44
+set south_band_min 60.0
+
+# The floorplan check fails above this utilization.  Taps are counted already,
+# and repair and the clock tree add 7 to 10 points more, which from 60% reaches
+# the 68% that was the highest seen to route on met1 to met4.
+set utilization_limit 0.60
+
+# PLL keep-out in the north-west corner: 350 um and a 10 um halo
+set keepout_size 360.0
+
+# SRAM field
+set macro_width 683.1
+set macro_height 416.54
+set macro_halo 10.0
+set field_columns 3
+set field_rows 4
+set column_channel 40.0
+set row_channel_min 60.0
+set north_channel_min 60.0
+set east_channel 40.0
+set column_patterns {
+  {^u_orbit\\?[/.]u_ram([0-3])\\?[/.]}
+  {^u_turn\\?[/.]u_ram([0-3])\\?[/.]}
+  {^u_turn\\?[/.]u_ram([4-7])\\?[/.]}
+}
+
+# Macro tops sit 0.8 um above a multiple of 6.9 um, where the router was seen to
+# reach their top-edge pins; the row pitch is the smallest multiple of 6.9 um that
+# leaves the row channel, so the row channels come out at 66.46 um.
+set macro_top_grid 6.9
+set macro_top_offset 0.8
+
+# Core size, from the cell area or the field, whichever is taller
+set row_pitch [expr {ceil(($macro_height + $row_channel_min) / $macro_top_grid) * $macro_top_grid}]
+set macro_halo_area [expr {($macro_width + 2 * $macro_halo) * ($macro_height + 2 * $macro_halo)}]
+set blocked_area [expr {$field_columns * $field_rows * $macro_halo_area + $keepout_size * $keepout_size}]
+set core_area_plan [expr {$cell_area_plan / $utilization_target + $blocked_area}]
+set field_height [expr {$north_channel_min + $macro_top_grid + ($field_rows - 1) * $row_pitch + $macro_height \
+  + $macro_halo + $south_band_min}]
+set core_height [expr {max(sqrt($core_area_plan / $aspect_ratio), $field_height)}]
+set core_height [expr {ceil($core_height / 2.72) * 2.72}]
+set core_width [expr {ceil($core_height * $aspect_ratio / 0.46) * 0.46}]
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+
+# Channel blockages
+# Rows next to port 1 (top and right macro edges) stay open for the read capture
+# flops over this band; the rest of each channel gets a soft blockage.
+set port1_band 16.0
+
+# Pins
+set pin_hor_layer met3
+set pin_ver_layer met2
+set core_clk_offset 20.0
+
+# Routing layers
+set signal_layer_min met1
+set signal_layer_max met4
+set clock_layer_min met3
+set clock_layer_max met4
+
+# Power grid
+set power_net VPWR
+set ground_net VGND
+set rail_width 0.48
+set strap4_width 1.6
+set strap4_pitch 27.6
+set strap4_offset 13.8
+# The met5 pitch divides the SRAM row pitch (483.0 = 14 x 34.5), so every macro
+# is crossed at the same heights.  The offset from the field's bottom edge keeps
+# strap edges off the ends of the macro rings and of the met4 straps at the
+# halos, where pdngen leaves partly covered crossings without vias (offsets of
+# 2 to 6 um are clean).  Fed only at the die edges, a 0.83 W trial netlist with
+# everything packed into the strip and south band dropped 3.6% with 6.4 um met5
+# straps at 69 um; 9.6 um at 34.5 um gave 1.8%.
+set strap5_width 9.6
+set strap5_pitch 34.5
+set strap5_macro_offset 4.0
+
+# Static IR drop at the slow corner's supply, fed at the met5 block pins
+set supply_voltage 1.60
+set sram_power 0.005
+set ir_drop_limit 0.03
+
+# Taps
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+
+# Placement
+set place_density 0.65
+set scan_flow [setting_from_env SCAN_FLOW 1]
+
+# Spare cells
+set spare_pitch 150.0
+set spare_fraction 0.02
+set spare_flop sky130_fd_sc_hd__sdfxtp_1
+set spare_logic {
+  sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__and2_2
+  sky130_fd_sc_hd__or2_2 sky130_fd_sc_hd__xor2_2 sky130_fd_sc_hd__mux2_2
+  sky130_fd_sc_hd__a21oi_2 sky130_fd_sc_hd__o21ai_2 sky130_fd_sc_hd__inv_2
+}
+set spare_tie sky130_fd_sc_hd__conb_1
+
+# Scan targets, held by the floorplan check
+set scan_chains 8
+set scan_balance 0.10
+set sync_first_stage_pattern {sync_stage1}
+
+# Placed timing
+set timing_derate 0.05
+set sram_derate 0.10
+set units {u_framer u_equalizer u_normalizer u_orbit u_turn u_packet}
