@@ -1,0 +1,44 @@
+====
+Runs
+====
+
+One line per run that decided something. Timing is setup slack at the slow
+corner (ss, 1.60 V, 100 C) with 5% derates and the SDC's uncertainty; before
+the clock tree the clocks are ideal. SRAM arcs come from a typical view with
+10% derate, so every slack that runs through an SRAM is an estimate.
+Utilization is the floorplan check's figure: cells and taps over the area free
+of macros, halos and keep-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS core / link (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells (logic / all)
+     - Utilization
+   * - `r01 <r01.rst>`_
+     - 07f5bad, TAPS 8
+     - placement
+     - +0.064 / −0.688
+     - −0.69
+     - not run
+     - not run
+     - not run
+     - 41,104 / 64,776
+     - 33.4%
+   * - `r02 <r02.rst>`_
+     - 27ddc66, TAPS 10
+     - placement
+     - −2.052 / +2.139
+     - −17.02
+     - not run
+     - not run
+     - not run
+     - 47,247 / 67,998
+     - 42.1%
