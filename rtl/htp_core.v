@@ -145,6 +145,8 @@ module htp_core #(
     wire [1:0]          rb_type;
     wire [31:0]         rb_data;
     wire                rb_ready;
+    wire                rb_started;
+    wire                rb_active;
 
     htp_turn_buffer u_turn (
         .clk        (core_clk),
@@ -156,7 +158,9 @@ module htp_core #(
         .rb_valid   (rb_valid),
         .rb_type    (rb_type),
         .rb_data    (rb_data),
-        .rb_ready   (rb_ready)
+        .rb_ready   (rb_ready),
+        .rb_started (rb_started),
+        .rb_active  (rb_active)
     );
 
     // Packet unit and link side
@@ -189,6 +193,8 @@ module htp_core #(
         .rb_type        (rb_type),
         .rb_data        (rb_data),
         .rb_ready       (rb_ready),
+        .rb_started     (rb_started),
+        .rb_active      (rb_active),
         .link_clk       (link_clk),
         .link_rst_n     (link_rst_n),
         .out_valid      (out_valid),

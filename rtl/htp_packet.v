@@ -40,6 +40,8 @@ module htp_packet #(
     input  [1:0]            rb_type,
     input  [31:0]           rb_data,
     output                  rb_ready,
+    input                   rb_started,
+    input                   rb_active,
 
     input                   link_clk,
     input                   link_rst_n,
@@ -151,6 +153,36 @@ module htp_packet #(
         end
     end
 
+    // READBACK writes whose marker has not reached the turn buffer
+    reg  [5:0] readback_pending;
+    wire       readback_write = cfg_write & (cfg_address == 8'h05);
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            readback_pending <= 6'd0;
+        end else if (readback_write & ~rb_started) begin
+            readback_pending <= readback_pending + 6'd1;
+        end else if (rb_started & ~readback_write) begin
+            readback_pending <= readback_pending - 6'd1;
+        end
+    end
+
+    // The marker trails the write by the pipeline latency, under 32 cycles, and
+    // at most one write is decoded per cycle, so six bits cannot overflow.
+    always @(posedge clk) begin
+        if (!core_reset) begin
+            assert (!(readback_write && !rb_started && readback_pending == 6'd63))
+            else $error("htp_packet: READBACK write count overflow");
+            assert (!(rb_started && !readback_write && readback_pending == 6'd0))
+            else $error("htp_packet: readback marker without a READBACK write");
+        end
+    end
+
+    // Read words and stream words are both type 2, so the host can only tell
+    // them apart by order. A read is therefore refused while a stream is
+    // pending or running, and counted as a dropped word.
+    wire stream_busy = (readback_pending != 6'd0) | rb_active;
+
     // Register read queue, four entries
     reg [31:0] queue [0:3];
     reg [1:0]  queue_head;
@@ -159,8 +191,8 @@ module htp_packet #(
 
     wire queue_full = queue_count[2];
     wire queue_ready = (queue_count != 3'd0);
-    wire queue_push = cfg_read & ~queue_full;
-    wire queue_lost = cfg_read & queue_full;
+    wire queue_push = cfg_read & ~queue_full & ~stream_busy;
+    wire queue_lost = cfg_read & (queue_full | stream_busy);
     wire queue_pop;
 
     always @(posedge clk) begin

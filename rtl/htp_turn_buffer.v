@@ -17,7 +17,9 @@ module htp_turn_buffer (
     output              rb_valid,
     output [1:0]        rb_type,
     output [31:0]       rb_data,
-    input               rb_ready
+    input               rb_ready,
+    output              rb_started,
+    output              rb_active
 );
 
     localparam DEPTH = 4;
@@ -419,6 +421,10 @@ module htp_turn_buffer (
     end
 
     assign rb_valid = queue_count != 3'd0;
+    assign rb_started = readback_start;
+
+    // Stream words left, also in the read pipeline and the queue
+    assign rb_active = stream_remaining != 13'd0 || first_valid || second_valid || queue_count != 3'd0;
     assign rb_type = head[32] ? `TYPE_STATUS : `TYPE_READBACK;
     assign rb_data = head[31:0];
 
