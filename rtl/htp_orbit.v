@@ -99,18 +99,14 @@ module htp_orbit (
         .read_data     (stored3)
     );
 
-    // Stored word of this beat
+    // Macro of this beat's word, from the read two cycles ago. The select comes from
+    // registers rather than from i_ctl, whose index bits drive many loads upstream.
     wire [`HDR_W-1:0] header = i_ctl[`CTL_HDR];
     wire [3:0]        index = i_ctl[`CTL_INDEX];
-    reg  [31:0]       stored_word;
+    reg  [1:0]        read_word_ahead;
 
-    always @(*) begin
-        case (index[1:0])
-            2'd0: stored_word = stored0;
-            2'd1: stored_word = stored1;
-            2'd2: stored_word = stored2;
-            default: stored_word = stored3;
-        endcase
+    always @(posedge clk) begin
+        read_word_ahead <= ahead_index[1:0];
     end
 
     // Seeded flag, sampled at word 0 and held for the window
@@ -153,9 +149,9 @@ module htp_orbit (
         end
     end
 
+    wire [2:0] shift = header[`HDR_SHIFT];
+
     // Stage 2 control and write enable
-    wire [`HDR_W-1:0] stage_header = stage_ctl[`CTL_HDR];
-    wire [2:0]        shift = stage_header[`HDR_SHIFT];
 
     always @(posedge clk) begin
         output_ctl <= stage_ctl;
@@ -184,9 +180,14 @@ module htp_orbit (
     generate
         for (lane = 0; lane < 2; lane = lane + 1) begin : slice
 
-            // Stage 1: classify and subtract
+            // Stage 1: classify and subtract. Each lane has its own one-hot copy of the
+            // word select, to keep the load on each select bit low.
+            reg  [3:0]         word_select;
             wire [15:0]        position = positions[16 * lane +: 16];
-            wire [15:0]        average = stored_word[16 * lane +: 16];
+            wire [15:0]        average = ({16{word_select[0]}} & stored0[16 * lane +: 16])
+                                       | ({16{word_select[1]}} & stored1[16 * lane +: 16])
+                                       | ({16{word_select[2]}} & stored2[16 * lane +: 16])
+                                       | ({16{word_select[3]}} & stored3[16 * lane +: 16]);
             wire signed [16:0] difference = $signed({position[15], position}) - $signed({average[15], average});
 
             reg                stage_flagged;
@@ -195,6 +196,19 @@ module htp_orbit (
             reg [15:0]         stage_position;
             reg [15:0]         stage_average;
             reg signed [16:0]  stage_difference;
+            reg [7:0]          stage_shift;
+
+            always @(posedge clk) begin
+                word_select <= 4'd1 << read_word_ahead;
+            end
+
+            // The read was issued for this beat's ctl, two cycles ahead
+            always @(posedge clk) begin
+                if (i_ctl[`CTL_VALID]) begin
+                    assert (word_select == 4'd1 << index[1:0])
+                    else $error("htp_orbit: word select %b for beat index %0d", word_select, index);
+                end
+            end
 
             // The seed test is an OR with the seeded flag first, so an unwritten average
             // never reaches the result of a slot that is not seeded.
@@ -205,13 +219,25 @@ module htp_orbit (
                 stage_position <= position;
                 stage_average <= average;
                 stage_difference <= difference;
+                stage_shift <= 8'd1 << shift;
             end
 
-            // Stage 2: round half up, shift, add
-            wire signed [17:0] rounding = (shift == 3'd0) ? 18'sd0 : $signed(18'd1 << (shift - 3'd1));
-            wire signed [17:0] rounded = $signed({stage_difference[16], stage_difference}) + rounding;
-            wire signed [17:0] step = rounded >>> shift;
-            wire [15:0]        updated = stage_average + step[15:0];
+            // Stage 2: shift by the one-hot k, and round half up by the carry into the add.
+            // Adding 2^(k-1) before an arithmetic shift by k equals adding bit k-1 of the
+            // difference after it.
+            wire [23:0] extended = {{7{stage_difference[16]}}, stage_difference};
+            reg  [15:0] step;
+            integer     amount;
+
+            always @(*) begin
+                step = 16'd0;
+                for (amount = 0; amount < 8; amount = amount + 1) begin
+                    step = step | ({16{stage_shift[amount]}} & extended[amount +: 16]);
+                end
+            end
+
+            wire        round_up = |(stage_shift[7:1] & stage_difference[6:0]);
+            wire [15:0] updated = stage_average + step + {15'd0, round_up};
 
             // Stage 2: output saturated to +-7FFFh
             wire        above = !stage_difference[16] && stage_difference[15];

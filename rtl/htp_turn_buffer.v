@@ -36,13 +36,24 @@ module htp_turn_buffer (
     reg [3:0]  write_index;
     reg [31:0] write_data;
 
+    // The busy test has its own copy of the write stage's record, away from the macros' loads
+    wire       record_write = i_ctl[`CTL_VALID] && header[`HDR_RECORDED] && window_ok[i_ctl[`CTL_ID]];
+    reg        busy_write_enable;
+    reg  [7:0] busy_write_record;
+
     always @(posedge clk) begin
         if (core_reset) begin
             write_enable <= 1'b0;
+            busy_write_enable <= 1'b0;
         end
         else begin
-            write_enable <= i_ctl[`CTL_VALID] && header[`HDR_RECORDED] && window_ok[i_ctl[`CTL_ID]];
+            write_enable <= record_write;
+            busy_write_enable <= record_write;
         end
+    end
+
+    always @(posedge clk) begin
+        busy_write_record <= {header[`HDR_TRACK], header[`HDR_TURN]};
     end
 
     always @(posedge clk) begin
@@ -108,73 +119,133 @@ module htp_turn_buffer (
         end
     end
 
-    // Stream position
+    // Stream position. The increment loops run on their own successor registers
+    // (word_next, record_next), so the widely used copies of the position only load
+    // finished values: stream_index for the read port, stream_record for the busy test
+    // and lookup_record for the valid bits.
     reg  [11:0] stream_index;
+    reg  [3:0]  word_next;
+    reg  [7:0]  record_next;
+    reg  [7:0]  stream_record;
+    reg  [7:0]  lookup_record;
+    reg         word_last;
     reg  [12:0] stream_remaining;
-    wire [1:0]  issue_track = stream_index[11:10];
-    wire [5:0]  issue_turn = stream_index[9:4];
-    wire [2:0]  issue_macro = {issue_track, issue_turn[0]};
-    wire [8:0]  read_address = {issue_turn[5:1], stream_index[3:0]};
+    reg         stream_more;
+    wire [11:0] start_index = header[`HDR_RB_START];
+    wire [12:0] start_count = header[`HDR_RB_COUNT];
+    wire [2:0]  issue_macro = {stream_index[11:10], stream_index[4]};
+    wire [8:0]  read_address = {stream_index[9:5], stream_index[3:0]};
 
     // Busy: the current turn while it is recorded, and the record in the write stage.
     // Every window writes its 16 words in consecutive cycles, so the write stage covers
     // the whole span from word 0 to word 15.
-    wire busy_turn = current_recorded && issue_turn == current_turn;
-    wire busy_write = write_enable && write_track == issue_track && write_turn == issue_turn;
+    wire busy_turn = current_recorded && stream_record[5:0] == current_turn;
+    wire busy_write = busy_write_enable && busy_write_record == stream_record;
     wire busy = busy_turn || busy_write;
 
     // First word of a record, or of a stream that starts inside one
-    reg  stream_fresh;
-    wire record_first = stream_index[3:0] == 4'd0 || stream_fresh;
+    reg  record_first;
 
     // Queue room counts the two reads still in flight
     reg        first_valid;
     reg        second_valid;
     reg  [2:0] queue_count;
-    wire [3:0] queue_claimed = {1'b0, queue_count} + {3'd0, first_valid} + {3'd0, second_valid};
-    wire       issue = stream_remaining != 13'd0 && !(record_first && busy) && queue_claimed < DEPTH;
+    reg  [2:0] queue_claimed;
+    wire       pop = rb_valid && rb_ready;
+    wire       issue = stream_more && !(record_first && busy) && queue_claimed < DEPTH;
+    wire       advance = issue && word_last;
+
+    // rb_ready comes late from the packet unit, so the pop only selects between two counts
+    wire [2:0] claimed_issued = queue_claimed + {2'd0, issue};
+    wire [2:0] claimed_popped = claimed_issued - 3'd1;
+
+    always @(posedge clk) begin
+        if (core_reset || readback_start) begin
+            queue_claimed <= 3'd0;
+        end
+        else begin
+            queue_claimed <= pop ? claimed_popped : claimed_issued;
+        end
+    end
 
     // Status word: the record is invalid, or busy past its first word. Once the stream
     // has passed a record's first word, any cycle in which that record is invalid or busy
     // makes the rest of it status words, also while the stream is stalled, because the
     // record can only turn valid again with a later window's data.
     reg  status_held;
-    wire issue_status = !record_valid[stream_index[11:4]] || busy || (!record_first && status_held);
+    wire issue_status = !record_valid[lookup_record] || busy || (!record_first && status_held);
 
     always @(posedge clk) begin
         status_held <= issue_status;
     end
 
-    always @(posedge clk) begin
-        if (core_reset) begin
-            stream_fresh <= 1'b0;
-        end
-        else if (readback_start) begin
-            stream_fresh <= 1'b1;
-        end
-        else if (issue) begin
-            stream_fresh <= 1'b0;
-        end
-    end
+    // Words left. The count takes each issue one cycle late, from first_valid, to keep it
+    // off the issue net; stream_more is exact.
+    wire remaining_one = first_valid ? stream_remaining == 13'd2 : stream_remaining == 13'd1;
 
     always @(posedge clk) begin
         if (core_reset) begin
             stream_remaining <= 13'd0;
         end
         else if (readback_start) begin
-            stream_remaining <= header[`HDR_RB_COUNT];
+            stream_remaining <= start_count;
+        end
+        else begin
+            stream_remaining <= stream_remaining - {12'd0, first_valid};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            stream_more <= 1'b0;
+        end
+        else if (readback_start) begin
+            stream_more <= start_count != 13'd0;
         end
         else if (issue) begin
-            stream_remaining <= stream_remaining - 13'd1;
+            stream_more <= !remaining_one;
+        end
+    end
+
+    // Word within the record
+    always @(posedge clk) begin
+        if (core_reset) begin
+            record_first <= 1'b0;
+        end
+        else if (readback_start) begin
+            record_first <= 1'b1;
+        end
+        else if (issue) begin
+            record_first <= word_next == 4'd0;
         end
     end
 
     always @(posedge clk) begin
         if (readback_start) begin
-            stream_index <= header[`HDR_RB_START];
+            stream_index[3:0] <= start_index[3:0];
+            word_next <= start_index[3:0] + 4'd1;
+            word_last <= start_index[3:0] == 4'd15;
         end
         else if (issue) begin
-            stream_index <= stream_index + 12'd1;
+            stream_index[3:0] <= word_next;
+            word_next <= word_next + 4'd1;
+            word_last <= word_next == 4'd15;
+        end
+    end
+
+    // Record, {track, turn}
+    always @(posedge clk) begin
+        if (readback_start) begin
+            stream_index[11:4] <= start_index[11:4];
+            record_next <= start_index[11:4] + 8'd1;
+            stream_record <= start_index[11:4];
+            lookup_record <= start_index[11:4];
+        end
+        else if (advance) begin
+            stream_index[11:4] <= record_next;
+            record_next <= record_next + 8'd1;
+            stream_record <= record_next;
+            lookup_record <= record_next;
         end
     end
 
@@ -336,11 +407,13 @@ module htp_turn_buffer (
         endcase
     end
 
-    // Output queue, one clock gate per entry
+    // Output queue, one clock gate per entry. The pop only selects, as in the claimed count.
     reg  [1:0] write_pointer;
     reg  [1:0] read_pointer;
     wire       push = second_valid;
-    wire       pop = rb_valid && rb_ready;
+    wire [1:0] read_pointer_popped = read_pointer + 2'd1;
+    wire [2:0] count_pushed = queue_count + {2'd0, push};
+    wire [2:0] count_popped = count_pushed - 3'd1;
 
     always @(posedge clk) begin
         if (core_reset || readback_start) begin
@@ -350,8 +423,8 @@ module htp_turn_buffer (
         end
         else begin
             write_pointer <= write_pointer + {1'b0, push};
-            read_pointer <= read_pointer + {1'b0, pop};
-            queue_count <= queue_count + {2'b0, push} - {2'b0, pop};
+            read_pointer <= pop ? read_pointer_popped : read_pointer;
+            queue_count <= pop ? count_popped : count_pushed;
         end
     end
 
@@ -424,7 +497,7 @@ module htp_turn_buffer (
     assign rb_started = readback_start;
 
     // Stream words left, also in the read pipeline and the queue
-    assign rb_active = stream_remaining != 13'd0 || first_valid || second_valid || queue_count != 3'd0;
+    assign rb_active = stream_more || first_valid || second_valid || queue_count != 3'd0;
     assign rb_type = head[32] ? `TYPE_STATUS : `TYPE_READBACK;
     assign rb_data = head[31:0];
 
