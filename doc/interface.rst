@@ -293,7 +293,8 @@ words may come between them. Windows leave in the order they arrived.
    * - 21
      - recorded in the turn buffer
    * - 23:22
-     - track number, when recorded
+     - track: the lowest enabled TRACK entry whose slot matches, else 0;
+       it is set whether or not the window is recorded
    * - 26:24
      - orbit shift k used
    * - 27
