@@ -1,10 +1,11 @@
 // Equalizer: a four-phase FIR per channel, giving four 16-bit outputs per channel
 // and beat, each the sum of TAPS products of 12-bit taps and 11-bit samples,
-// rounded half up and saturated. We Booth-recode every tap into six digits and
-// compress all partial-product bits of one output column by column in carry-save
-// form over two stages, then add the two remaining rows in the third stage and
-// saturate in the fourth. Taps are copied into working registers and the sample
-// history is cleared when a window's first beat arrives.
+// rounded half up and saturated. Taps are Booth-recoded into six digits as they
+// are copied into the working registers at a window's first beat, which also
+// clears the sample history. All partial-product bits of one output are then
+// compressed column by column in carry-save form over three stages. The third
+// stage also adds the low half of the two remaining rows, and the fourth adds
+// the high half and saturates.
 `include "htp_config.vh"
 
 module htp_equalizer #(
@@ -29,19 +30,25 @@ module htp_equalizer #(
     localparam integer DIGITS = 6;
     localparam integer OUTPUTS = 8;
 
-    // The first stage holds the Booth selection and four adder levels, the
-    // second five more, which completes the tree for up to ten taps, so the
-    // third stage has only the final adder.
-    localparam integer STAGE1_LEVELS = 4;
+    // Compression levels per stage. The first stage also holds the selection
+    // of the partial products, whose samples fan out to 48 gates, so it takes
+    // three levels and the second five. The third takes the rest, at most one
+    // level for ten taps, before the low half of the final adder.
+    localparam integer STAGE1_LEVELS = 3;
     localparam integer STAGE2_LEVELS = 5;
+
+    // Each recoded digit drives the selection of two phases from its own copy
+    localparam integer PHASES_PER_COPY = 2;
+    localparam integer COPIES = 4 / PHASES_PER_COPY;
 
     // Ten products of magnitude up to 2^21 still fit a 26-bit accumulator.
     localparam integer ACC_W = 26;
     localparam integer ROUNDED_W = ACC_W - 6;
+    localparam integer SPLIT = 16;
 
     // Each Booth row enters with its sign bit inverted, which adds 2^11 at the
     // row's weight. The rows' -2^11 corrections and the rounding 32 are summed
-    // into this one constant, which joins the final adder.
+    // into this one constant, which enters the tree as one more row.
     localparam integer OFFSET_VALUE = 32 - TAPS * 1365 * 2048;
     localparam [31:0] OFFSET_WORD = OFFSET_VALUE;
     localparam [ACC_W-1:0] ROUNDING_OFFSET = OFFSET_WORD[ACC_W-1:0];
@@ -54,7 +61,7 @@ module htp_equalizer #(
                                          | (CTL_ONE << `CTL_READBACK);
 
     // Partial-product bits of one output in a column, before compression
-    function automatic integer initial_height(input integer column);
+    function automatic integer product_height(input integer column);
         integer digit;
         integer count;
         begin
@@ -65,8 +72,12 @@ module htp_equalizer #(
                 if (column == 2 * digit)
                     count = count + TAPS;
             end
-            initial_height = count;
+            product_height = count;
         end
+    endfunction
+
+    function automatic integer initial_height(input integer column);
+        initial_height = product_height(column) + (ROUNDING_OFFSET[column] ? 1 : 0);
     endfunction
 
     // Slots in a column taken by the Booth rows of lower digits
@@ -152,6 +163,7 @@ module htp_equalizer #(
     endfunction
 
     localparam integer LEVELS = level_count(2);
+    localparam integer STAGE1_END = (STAGE1_LEVELS < LEVELS) ? STAGE1_LEVELS : LEVELS;
     localparam integer STAGE2_END = (STAGE1_LEVELS + STAGE2_LEVELS < LEVELS) ? STAGE1_LEVELS + STAGE2_LEVELS : LEVELS;
 
     genvar channel;
@@ -162,6 +174,7 @@ module htp_equalizer #(
     genvar column;
     genvar group;
     genvar index;
+    genvar copy;
 
     // Control bus pipeline
     reg [`CTL_W-1:0] ctl_stage1;
@@ -181,11 +194,34 @@ module htp_equalizer #(
 
     assign o_ctl = ctl_stage5;
 
-    // Tap working registers
+    // Booth digits of the taps: one, two and negate, six per tap
+    wire [2*TAPS*DIGITS-1:0] recoded_one;
+    wire [2*TAPS*DIGITS-1:0] recoded_two;
+    wire [2*TAPS*DIGITS-1:0] recoded_negate;
+
+    for (channel = 0; channel < 2; channel = channel + 1) begin : g_recode_channel
+        for (tap = 0; tap < TAPS; tap = tap + 1) begin : g_recode_tap
+            wire [11:0] coefficient = (channel == 0) ? taps_sum[tap*12 +: 12] : taps_diff[tap*12 +: 12];
+            for (digit = 0; digit < DIGITS; digit = digit + 1) begin : g_recode_digit
+                localparam integer INDEX = (channel * TAPS + tap) * DIGITS + digit;
+                wire high = coefficient[2*digit+1];
+                wire middle = coefficient[2*digit];
+                wire low;
+                if (digit == 0) begin : g_lowest
+                    assign low = 1'b0;
+                end else begin : g_upper
+                    assign low = coefficient[2*digit-1];
+                end
+                assign recoded_one[INDEX] = middle ^ low;
+                assign recoded_two[INDEX] = (high & ~middle & ~low) | (~high & middle & low);
+                assign recoded_negate[INDEX] = high;
+            end
+        end
+    end
+
+    // Digit working registers, one copy per pair of phases
     wire first_beat = i_ctl[`CTL_VALID] & i_ctl[`CTL_FIRST];
     wire tap_clk;
-    reg [TAPS*12-1:0] tap_sum_work;
-    reg [TAPS*12-1:0] tap_diff_work;
 
     htp_clock_gate u_tap_gate (
         .clk       (clk),
@@ -194,9 +230,16 @@ module htp_equalizer #(
         .gated_clk (tap_clk)
     );
 
-    always @(posedge tap_clk) begin
-        tap_sum_work <= taps_sum;
-        tap_diff_work <= taps_diff;
+    for (copy = 0; copy < COPIES; copy = copy + 1) begin : g_digits
+        reg [2*TAPS*DIGITS-1:0] booth_one;
+        reg [2*TAPS*DIGITS-1:0] booth_two;
+        reg [2*TAPS*DIGITS-1:0] booth_negate;
+
+        always @(posedge tap_clk) begin
+            booth_one <= recoded_one;
+            booth_two <= recoded_two;
+            booth_negate <= recoded_negate;
+        end
     end
 
     // Sample registers, oldest sample lowest
@@ -212,31 +255,6 @@ module htp_equalizer #(
         current_diff <= i_diff;
         history_sum <= first_beat ? {HISTORY*11{1'b0}} : window_sum[SPAN*11-1 -: HISTORY*11];
         history_diff <= first_beat ? {HISTORY*11{1'b0}} : window_diff[SPAN*11-1 -: HISTORY*11];
-    end
-
-    // Booth digits of the working taps, shared by the four phases
-    wire [2*TAPS*DIGITS-1:0] booth_one;
-    wire [2*TAPS*DIGITS-1:0] booth_two;
-    wire [2*TAPS*DIGITS-1:0] booth_negate;
-
-    for (channel = 0; channel < 2; channel = channel + 1) begin : g_recode_channel
-        for (tap = 0; tap < TAPS; tap = tap + 1) begin : g_recode_tap
-            wire [11:0] coefficient = (channel == 0) ? tap_sum_work[tap*12 +: 12] : tap_diff_work[tap*12 +: 12];
-            for (digit = 0; digit < DIGITS; digit = digit + 1) begin : g_recode_digit
-                localparam integer INDEX = (channel * TAPS + tap) * DIGITS + digit;
-                wire high = coefficient[2*digit+1];
-                wire middle = coefficient[2*digit];
-                wire low;
-                if (digit == 0) begin : g_lowest
-                    assign low = 1'b0;
-                end else begin : g_upper
-                    assign low = coefficient[2*digit-1];
-                end
-                assign booth_one[INDEX] = middle ^ low;
-                assign booth_two[INDEX] = (high & ~middle & ~low) | (~high & middle & low);
-                assign booth_negate[INDEX] = high;
-            end
-        end
     end
 
     // Compression tree of all eight outputs, one vector per level. Level 0
@@ -255,9 +273,13 @@ module htp_equalizer #(
                         wire [10:0] sample = (channel == 0) ? window_sum[SAMPLE*11 +: 11] : window_diff[SAMPLE*11 +: 11];
                         for (digit = 0; digit < DIGITS; digit = digit + 1) begin : g_digit
                             localparam integer INDEX = (channel * TAPS + tap) * DIGITS + digit;
-                            wire [11:0] multiple = ({12{booth_one[INDEX]}} & {sample[10], sample})
-                                                 | ({12{booth_two[INDEX]}} & {sample, 1'b0});
-                            wire [11:0] signed_row = multiple ^ {12{booth_negate[INDEX]}};
+                            localparam integer COPY = phase / PHASES_PER_COPY;
+                            wire one = g_digits[COPY].booth_one[INDEX];
+                            wire two = g_digits[COPY].booth_two[INDEX];
+                            wire negate = g_digits[COPY].booth_negate[INDEX];
+                            wire [11:0] multiple = ({12{one}} & {sample[10], sample})
+                                                 | ({12{two}} & {sample, 1'b0});
+                            wire [11:0] signed_row = multiple ^ {12{negate}};
                             wire [11:0] row = {~signed_row[11], signed_row[10:0]};
 
                             for (index = 0; index < 12; index = index + 1) begin : g_bit
@@ -268,7 +290,14 @@ module htp_equalizer #(
 
                             // Two's complement carry of a negated row
                             localparam integer NEGATE_SLOT = column_offset(0, 2 * digit) + digit_slot(2 * digit, DIGITS) + tap;
-                            assign bits[BASE + NEGATE_SLOT] = booth_negate[INDEX];
+                            assign bits[BASE + NEGATE_SLOT] = negate;
+                        end
+                    end
+
+                    // Constant row
+                    for (column = 0; column < ACC_W; column = column + 1) begin : g_constant
+                        if (ROUNDING_OFFSET[column]) begin : g_set
+                            assign bits[BASE + column_offset(0, column) + product_height(column)] = 1'b1;
                         end
                     end
                 end
@@ -316,7 +345,7 @@ module htp_equalizer #(
                 end
             end
 
-            if (level == STAGE1_LEVELS || level == STAGE2_END) begin : g_stage
+            if (level == STAGE1_END || level == STAGE2_END) begin : g_stage
                 reg [OUTPUTS*BITS-1:0] stored;
                 always @(posedge clk)
                     stored <= result;
@@ -327,12 +356,15 @@ module htp_equalizer #(
         end
     end
 
-    // Final adder and rounding
+    // Low half of the final adder
     localparam integer FINAL_BITS = column_offset(LEVELS, ACC_W);
-    reg [OUTPUTS*ROUNDED_W-1:0] rounded;
-    wire [OUTPUTS*ROUNDED_W-1:0] rounded_next;
+    localparam integer HIGH_W = ACC_W - SPLIT;
+    reg [OUTPUTS*HIGH_W-1:0] high_first;
+    reg [OUTPUTS*HIGH_W-1:0] high_second;
+    reg [OUTPUTS*(SPLIT-6)-1:0] low_kept;
+    reg [OUTPUTS-1:0] low_carry;
 
-    for (index = 0; index < OUTPUTS; index = index + 1) begin : g_adder
+    for (index = 0; index < OUTPUTS; index = index + 1) begin : g_low
         wire [ACC_W-1:0] row_first;
         wire [ACC_W-1:0] row_second;
 
@@ -352,20 +384,26 @@ module htp_equalizer #(
         end
 
         // The low six bits only feed the carry into the kept part.
-        wire [ACC_W-1:0] total = row_first + row_second + ROUNDING_OFFSET;
-        wire [5:0] unused_fraction = total[5:0];
-        assign rounded_next[index*ROUNDED_W +: ROUNDED_W] = total[ACC_W-1:6];
+        wire [SPLIT:0] low_total = {1'b0, row_first[SPLIT-1:0]} + {1'b0, row_second[SPLIT-1:0]};
+        wire [5:0] unused_fraction = low_total[5:0];
+
+        always @(posedge clk) begin
+            high_first[index*HIGH_W +: HIGH_W] <= row_first[ACC_W-1:SPLIT];
+            high_second[index*HIGH_W +: HIGH_W] <= row_second[ACC_W-1:SPLIT];
+            low_kept[index*(SPLIT-6) +: SPLIT-6] <= low_total[SPLIT-1:6];
+            low_carry[index] <= low_total[SPLIT];
+        end
     end
 
-    always @(posedge clk)
-        rounded <= rounded_next;
-
-    // Saturation to 16 bits
+    // High half of the final adder and saturation to 16 bits
     reg [OUTPUTS*16-1:0] result_q;
     wire [OUTPUTS*16-1:0] saturated;
 
-    for (index = 0; index < OUTPUTS; index = index + 1) begin : g_saturate
-        wire [ROUNDED_W-1:0] value = rounded[index*ROUNDED_W +: ROUNDED_W];
+    for (index = 0; index < OUTPUTS; index = index + 1) begin : g_high
+        wire [HIGH_W-1:0] high_total = high_first[index*HIGH_W +: HIGH_W]
+                                     + high_second[index*HIGH_W +: HIGH_W]
+                                     + {{HIGH_W-1{1'b0}}, low_carry[index]};
+        wire [ROUNDED_W-1:0] value = {high_total, low_kept[index*(SPLIT-6) +: SPLIT-6]};
         wire [ROUNDED_W-16:0] top = value[ROUNDED_W-1:15];
         wire in_range = (&top) | ~(|top);
         wire [15:0] limit = {value[ROUNDED_W-1], {15{~value[ROUNDED_W-1]}}};
