@@ -42,3 +42,13 @@ of macros, halos and keep-out.
      - not run
      - 47,247 / 67,998
      - 42.1%
+   * - `r03 <r03.rst>`_
+     - b78f9cc
+     - placement
+     - +0.543 / −0.050
+     - −0.05
+     - not run
+     - not run
+     - not run
+     - 49,524 / 70,275
+     - 45.8%
