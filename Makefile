@@ -1,4 +1,4 @@
-# htp_core build: synthesis (tools/tools.mk), floorplan, power grid, placement and their checks
+# htp_core build: synthesis (tools/tools.mk), floorplan, power grid, placement, clock tree, routing, GDS and their checks
 
 .DEFAULT_GOAL := place
 
@@ -10,6 +10,7 @@ SDC ?= constraints/func.sdc
 SCAN_FLOW ?= 1
 OPENROAD ?= openroad
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 export NETLIST SDC SCAN_FLOW
 export FLOW_DIR := $(FLOW)
 
@@ -17,12 +18,16 @@ SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 VIEWS := $(FLOW)/views/$(SRAM).lef $(FLOW)/views/$(SRAM)_TT_1p8V_25C.lib
 
-.PHONY: floorplan pdn place picture check-floorplan check-floorplan-fails clean-flow FORCE
+.PHONY: floorplan pdn place picture cts route final gds check-floorplan check-floorplan-fails clean-flow FORCE
 
 floorplan: $(FLOW)/2_pdn.odb
 pdn: $(FLOW)/2_pdn.odb
 place: $(FLOW)/3_place.odb picture
 picture: $(FLOW)/reports/htp_core_placed.png
+cts: $(FLOW)/4_cts.odb
+route: $(FLOW)/5_route.odb $(FLOW)/reports/htp_core_congestion.png
+final: $(FLOW)/6_final.odb
+gds: $(FLOW)/final.gds $(FLOW)/reports/htp_core_congestion.png
 
 # SRAM views
 # The kit's Liberty limits address and mask transitions to 0.04 ns, which no
@@ -47,12 +52,25 @@ endef
 FLOORPLAN_INPUTS := rtl/htp_config.vh flow/settings.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl $(NETLIST) $(VIEWS)
 PDN_INPUTS := flow/settings.tcl flow/pdn.tcl $(FLOW)/1_floorplan.odb
 PLACE_INPUTS := flow/settings.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $(SDC) $(VIEWS) $(FLOW)/2_pdn.odb
+MODE_SDCS := constraints/func.sdc constraints/shift.sdc
+CTS_INPUTS := flow/settings.tcl flow/cts.tcl $(MODE_SDCS) $(VIEWS) $(FLOW)/3_place.odb
+ROUTE_INPUTS := flow/settings.tcl flow/route.tcl $(MODE_SDCS) $(VIEWS) $(FLOW)/4_cts.odb
+FINAL_INPUTS := flow/settings.tcl flow/finish.tcl $(MODE_SDCS) $(VIEWS) $(FLOW)/5_route.odb
+GDS_INPUTS := flow/gds.py $(FLOW)/final.def $(VIEWS)
 
 $(FLOW)/1_floorplan.sum: $(FLOORPLAN_INPUTS) FORCE
 	$(checksum)
 $(FLOW)/2_pdn.sum: $(PDN_INPUTS) FORCE
 	$(checksum)
 $(FLOW)/3_place.sum: $(PLACE_INPUTS) FORCE
+	$(checksum)
+$(FLOW)/4_cts.sum: $(CTS_INPUTS) FORCE
+	$(checksum)
+$(FLOW)/5_route.sum: $(ROUTE_INPUTS) FORCE
+	$(checksum)
+$(FLOW)/6_final.sum: $(FINAL_INPUTS) FORCE
+	$(checksum)
+$(FLOW)/final.gds.sum: $(GDS_INPUTS) FORCE
 	$(checksum)
 
 # Stages
@@ -71,10 +89,40 @@ $(FLOW)/3_place.odb: $(FLOW)/3_place.sum
 	$(call run_stage,flow/place.tcl,3_place)
 	@cat $(FLOW)/reports/place_summary.txt
 
+$(FLOW)/4_cts.odb: $(FLOW)/4_cts.sum
+	$(call run_stage,flow/cts.tcl,4_cts)
+	@cat $(FLOW)/reports/cts_summary.txt
+
+$(FLOW)/5_route.odb: $(FLOW)/5_route.sum
+	$(call run_stage,flow/route.tcl,5_route)
+	@cat $(FLOW)/reports/route_summary.txt
+
+$(FLOW)/6_final.odb: $(FLOW)/6_final.sum
+	$(call run_stage,flow/finish.tcl,6_final)
+	@cat $(FLOW)/reports/final_summary.txt
+
+# The DEF and netlist come with the final database
+$(FLOW)/final.def $(FLOW)/final.v: $(FLOW)/6_final.odb
+
+# GDS, merged by KLayout from the DEF and the kit's cell and SRAM layouts
+PLATFORM := $(FLOW_HOME)/platforms/sky130hd
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+$(FLOW)/final.gds: $(FLOW)/final.gds.sum
+	$(PYTHON_EXE) flow/gds.py $(FLOW)/final.def $@ --tech $(PLATFORM)/sky130hd.lyt \
+	  --lef $(PLATFORM)/lef/sky130_fd_sc_hd.tlef --lef $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
+	  --lef $(FLOW)/views/$(SRAM).lef --cells $(CELL_GDS) --cells $(SRAM_KIT)/gds/$(SRAM).gds \
+	  > $(FLOW)/logs/gds.log 2>&1 || { tail -n 20 $(FLOW)/logs/gds.log; exit 1; }
+
 # Picture, drawn by OpenROAD from the DEF
 $(FLOW)/reports/htp_core_placed.png: $(FLOW)/3_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(FLOW)/logs/picture.log 2>&1 \
 	  || { tail -n 20 $(FLOW)/logs/picture.log; exit 1; }
+
+# Congestion picture of the global routes, drawn by KLayout
+$(FLOW)/reports/htp_core_congestion.png: $(FLOW)/5_route.odb flow/congestion_picture.py
+	$(PYTHON_EXE) flow/congestion_picture.py $(FLOW)/5_route.def $(FLOW)/reports/congestion.rpt $@ \
+	  --macro-lef $(FLOW)/views/$(SRAM).lef > $(FLOW)/logs/congestion_picture.log 2>&1 \
+	  || { tail -n 20 $(FLOW)/logs/congestion_picture.log; exit 1; }
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW)/3_place.odb
@@ -91,4 +139,7 @@ check-floorplan-fails:
 	$(PYTHON) scripts/check_floorplan.py --def tests/cases/macro_field.def --only macros
 
 clean-flow:
-	rm -rf $(FLOW)/1_* $(FLOW)/2_* $(FLOW)/3_* $(FLOW)/logs $(FLOW)/reports $(FLOW)/views
+	rm -rf $(FLOW)/1_* $(FLOW)/2_* $(FLOW)/3_* $(FLOW)/4_* $(FLOW)/5_* $(FLOW)/6_* $(FLOW)/final.* $(FLOW)/logs \
+	  $(FLOW)/reports $(FLOW)/views
+
+include checks.mk

@@ -159,3 +159,84 @@ set sync_first_stage_pattern {sync_stage1}
 set timing_derate 0.05
 set sram_derate 0.10
 set units {u_framer u_equalizer u_normalizer u_orbit u_turn u_packet}
+
+# Corners and modes after placement
+# Hold is repaired at the fast corner, in both modes; the SRAM has only its
+# typical view, which serves every corner.
+set fast_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set func_sdc constraints/func.sdc
+set shift_sdc constraints/shift.sdc
+set scenes {func_slow func slow func_fast func fast shift_slow shift slow shift_fast shift fast}
+
+# Clock tree
+# The skew bound keeps the builder from spending skew on data paths; 0.15 ns
+# stays inside the 0.3 ns that the timing budget allows for gated branches.
+# With clkbuf_4 and clusters of 20 sinks within 60 um the core_clk tree took
+# 6.2 ns at the slow corner and 1,950 buffers; the larger buffers and clusters
+# below took 4.8 ns and 1,200, with 180 ps of clock slew at the registers.
+set cts_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_max_skew 0.15
+set cts_cluster_size 30
+set cts_cluster_diameter 100
+set sram_clock_pins {clk0 clk1}
+set scan_enable_port scan_en
+
+# Clock nets may use met2 from here on.  Held to met3 and met4, a trunk through
+# a 40 um column channel between the SRAMs took a 2.1 mm detour for 0.3 mm and
+# put 1.4 ns of skew into the routed tree.
+set route_clock_layer_min met2
+
+# Timing repair
+# Hold keeps more margin on placement estimates than on global routes.
+set setup_margin 0.0
+set cts_hold_margin 0.10
+set route_hold_margin 0.05
+
+# Global routing
+# The adjustments of 0.6, 0.45, 0.2 and 0.15 that halve detailed routing on
+# smaller sky130hd blocks left 14,219 congested gcells here, 0.45, 0.35, 0.1 and
+# 0.1 left 5,721 and these about 3,000, most of them at the SRAM pins in the
+# column channels.  Detailed routing then ends clean.
+set layer_adjustments {met1 0.3 met2 0.2 met3 0.1 met4 0.1}
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_ratio_margin 30
+
+# Extraction rules, min and max, from the kit's calibre-derived files
+set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set rc_rules_max $rc_rules_dir/rules.openrcx.sky130A.max.calibre
+set rc_rules_min $rc_rules_dir/rules.openrcx.sky130A.min.calibre
+
+# Detailed routing stops after this many iterations, with what is left reported
+set route_iterations 30
+
+# Fill, largest first
+set fill_cells {
+  sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
+  sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}
+
+# Reports
+# Worst and total setup or hold slack of each clock in one scene, and the worst
+# of all path groups (bounded crossings and ports too), as one line
+proc clock_slack_line {scene delay} {
+  set line "$scene [expr {$delay eq "max" ? "setup" : "hold"}]"
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set worst ""
+    set total 0.0
+    set failing 0
+    foreach path_end [find_timing_paths -path_delay $delay -scenes $scene -path_group $name \
+        -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
+      set total [expr {$total + [get_property $path_end slack]}]
+      incr failing
+    }
+    set worst_end [find_timing_paths -path_delay $delay -scenes $scene -path_group $name -group_path_count 1]
+    if {[llength $worst_end] > 0} {
+      set worst [format %.3f [get_property $worst_end slack]]
+    }
+    append line [format "  %s wns %s tns %.3f failing %d" $name $worst $total $failing]
+  }
+  append line [format "  all wns %.3f" [sta::worst_slack -$delay -scene $scene]]
+  return $line
+}

@@ -1,0 +1,158 @@
+# Clock trees of htp_core, SRAM clocks on the register tree, scan enable tree, timing repair
+
+source flow/settings.tcl
+set_thread_count $threads
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_liberty $slow_lib
+read_liberty $fast_lib
+read_liberty $sram_lib
+read_db $flow_dir/3_place.odb
+
+# Modes and corners
+foreach {mode sdc} [list func $func_sdc shift $shift_sdc] {
+  read_sdc -mode $mode $sdc
+}
+foreach {scene mode corner} $scenes {
+  define_scene $scene -mode $mode -liberty [list [set ${corner}_lib] $sram_lib]
+}
+set_mode func
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $route_clock_layer_min-$clock_layer_max
+set block [ord::get_db_block]
+
+# SRAM clock pins off the clock nets
+# The tree builder would give the SRAMs a macro tree of their own and clock
+# them far from their flops; they join the register tree after it is built.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  foreach pin $sram_clock_pins {
+    set iterm [$inst findITerm $pin]
+    lappend sram_clocks $iterm [$iterm getNet]
+    $iterm disconnect
+  }
+}
+puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off for the tree"
+
+# Clock trees
+# The tree's nets get no non-default rule, which on sky130hd has stopped timing
+# repair after the tree and global routing during repair.
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+  -max_skew $cts_max_skew -apply_ndr none
+
+# SRAM clock pins onto the nearest leaf net of their own clock's tree
+# Leaves are the nets, reached from the clock's root through tree buffers only,
+# that clock registers; a gated branch is never chosen.
+proc tree_leaves {root} {
+  set leaves {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set clocks_registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {__clk(buf|inv)_} $master]} {
+        lappend queue [[$inst findITerm X] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match *lclkp* $master]} {
+        set clocks_registers 1
+      }
+    }
+    if {$clocks_registers} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc net_driver_center {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  return {}
+}
+
+foreach {iterm root} $sram_clocks {
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best $root
+  set best_distance inf
+  foreach leaf [tree_leaves $root] {
+    lassign [net_driver_center $leaf] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts [format "cts: %s/%s on %s, driver %.0f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# Scan enable tree
+# Both modes hold scan_en by case analysis, which hides its loads from repair;
+# released here, repair buffers it, and the SDC read below holds it again.
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports $scan_enable_port]
+}
+set_mode func
+estimate_parasitics -placement
+repair_design
+
+# Constraints again, now that the tree is built
+# Port budgets follow the mean arrival at the registers from here on.
+set ::clock_tree_built 1
+foreach {mode sdc} [list func $func_sdc shift $shift_sdc] {
+  read_sdc -mode $mode $sdc
+  set_propagated_clock [all_clocks]
+}
+set_mode func
+estimate_parasitics -placement
+
+# Timing repair, setup then hold at every scene
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $cts_hold_margin
+
+# Legalization
+set_placement_padding -masters $spare_tie -left 1 -right 1
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+
+write_db $flow_dir/4_cts.odb
+
+# Reports
+file mkdir $flow_dir/reports
+estimate_parasitics -placement
+report_cts -out_file $flow_dir/reports/cts_tree.rpt
+set report $flow_dir/reports/cts.rpt
+report_clock_skew -scenes func_slow -digits 3 > $report
+report_clock_latency -scenes func_slow -digits 3 >> $report
+report_checks -path_delay max -scenes func_slow -group_path_count 3 -format end >> $report
+report_checks -path_delay min -scenes {func_fast shift_fast} -group_path_count 3 -format end >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+set summary [open $flow_dir/reports/cts_summary.txt w]
+puts $summary "instances [llength [$block getInsts]]"
+foreach {scene mode corner} $scenes {
+  puts $summary [clock_slack_line $scene max]
+  puts $summary [clock_slack_line $scene min]
+}
+close $summary
