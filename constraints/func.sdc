@@ -21,6 +21,11 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.010 [all_inputs]
 set_load 0.010 [all_outputs]
 
+# Transition limit
+# The kit cells allow 1.5 ns; the SRAM's view asks 0.04 ns on its address and
+# mask pins, which no cell meets, so those pins are held to this limit instead.
+set_max_transition 1.5 [current_design]
+
 # Derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
