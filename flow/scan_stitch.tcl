@@ -1,4 +1,4 @@
-# Scan stitch, sourced after global placement; the chain report goes to $::env(SCAN_REPORT), else build/flow/scan_chains.rpt
+# Scan stitch, sourced after global placement; the chain report goes to $::env(SCAN_REPORT), else the flow folder
 
 # Its own namespace keeps its variables apart from those of the flow that sources it
 namespace eval scan {
@@ -6,6 +6,9 @@ namespace eval scan {
     set block [ord::get_db_block]
     set chain_count 8
     set report_file build/flow/scan_chains.rpt
+    if {[info exists ::env(FLOW_DIR)]} {
+        set report_file $::env(FLOW_DIR)/scan_chains.rpt
+    }
     if {[info exists ::env(SCAN_REPORT)]} {
         set report_file $::env(SCAN_REPORT)
     }
