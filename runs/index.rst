@@ -52,3 +52,13 @@ of macros, halos and keep-out.
      - not run
      - 49,524 / 70,275
      - 45.8%
+   * - `r04 <r04.rst>`_
+     - 3248eed
+     - GDS, whole sign-off
+     - +0.138 / ≥ +0.12 (sign-off)
+     - 0
+     - +0.082 (ff)
+     - 3,544 congested gcells
+     - 0 (router), 23 npc.2 (DRC deck)
+     - 52,334 / 72,469 before fill
+     - 45.8%
