@@ -18,7 +18,8 @@ SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 VIEWS := $(FLOW)/views/$(SRAM).lef $(FLOW)/views/$(SRAM)_TT_1p8V_25C.lib
 
-.PHONY: floorplan pdn place picture cts route final gds check-floorplan check-floorplan-fails clean-flow FORCE
+.PHONY: floorplan pdn place picture cts route eco final gds check-floorplan check-floorplan-fails check-layout \
+  check-layout-fails clean-flow FORCE
 
 floorplan: $(FLOW)/2_pdn.odb
 pdn: $(FLOW)/2_pdn.odb
@@ -26,6 +27,7 @@ place: $(FLOW)/3_place.odb picture
 picture: $(FLOW)/reports/htp_core_placed.png
 cts: $(FLOW)/4_cts.odb
 route: $(FLOW)/5_route.odb $(FLOW)/reports/htp_core_congestion.png
+eco: $(FLOW)/5_eco.odb
 final: $(FLOW)/6_final.odb
 gds: $(FLOW)/final.gds $(FLOW)/reports/htp_core_congestion.png
 
@@ -55,7 +57,8 @@ PLACE_INPUTS := flow/settings.tcl flow/place.tcl flow/spares.tcl flow/scan_stitc
 MODE_SDCS := constraints/func.sdc constraints/shift.sdc
 CTS_INPUTS := flow/settings.tcl flow/cts.tcl $(MODE_SDCS) $(VIEWS) $(FLOW)/3_place.odb
 ROUTE_INPUTS := flow/settings.tcl flow/route.tcl $(MODE_SDCS) $(VIEWS) $(FLOW)/4_cts.odb
-FINAL_INPUTS := flow/settings.tcl flow/finish.tcl $(MODE_SDCS) $(VIEWS) $(FLOW)/5_route.odb
+ECO_INPUTS := flow/settings.tcl flow/eco.tcl $(MODE_SDCS) $(VIEWS) $(FLOW)/5_route.odb
+FINAL_INPUTS := flow/settings.tcl flow/finish.tcl $(MODE_SDCS) $(VIEWS) $(FLOW)/5_eco.odb
 GDS_INPUTS := flow/gds.py $(FLOW)/final.def $(VIEWS)
 
 $(FLOW)/1_floorplan.sum: $(FLOORPLAN_INPUTS) FORCE
@@ -67,6 +70,8 @@ $(FLOW)/3_place.sum: $(PLACE_INPUTS) FORCE
 $(FLOW)/4_cts.sum: $(CTS_INPUTS) FORCE
 	$(checksum)
 $(FLOW)/5_route.sum: $(ROUTE_INPUTS) FORCE
+	$(checksum)
+$(FLOW)/5_eco.sum: $(ECO_INPUTS) FORCE
 	$(checksum)
 $(FLOW)/6_final.sum: $(FINAL_INPUTS) FORCE
 	$(checksum)
@@ -96,6 +101,10 @@ $(FLOW)/4_cts.odb: $(FLOW)/4_cts.sum
 $(FLOW)/5_route.odb: $(FLOW)/5_route.sum
 	$(call run_stage,flow/route.tcl,5_route)
 	@cat $(FLOW)/reports/route_summary.txt
+
+$(FLOW)/5_eco.odb: $(FLOW)/5_eco.sum
+	$(call run_stage,flow/eco.tcl,5_eco)
+	@cat $(FLOW)/reports/eco_summary.txt
 
 $(FLOW)/6_final.odb: $(FLOW)/6_final.sum
 	$(call run_stage,flow/finish.tcl,6_final)
@@ -137,6 +146,27 @@ check-floorplan-fails:
 	  cat $(FLOW)/check_floorplan_turned.txt; echo "check_floorplan passed a turned macro"; exit 1; fi
 	@grep "FAIL macros" $(FLOW)/check_floorplan_turned.txt
 	$(PYTHON) scripts/check_floorplan.py --def tests/cases/macro_field.def --only macros
+
+# Final layout and its reports against the CI's rules, less what signoff/pending lists
+LAYOUT_LEFS := --lef $(PLATFORM)/lef/sky130_fd_sc_hd.tlef --lef $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
+check-layout: $(FLOW)/6_final.odb
+	$(PYTHON) scripts/check_layout.py --flow $(FLOW) $(LAYOUT_LEFS) --lef $(FLOW)/views/$(SRAM).lef \
+	  --report $(FLOW)/reports/check_layout.txt
+
+# The same check must fail on a layout with an unplaced SRAM, an unrouted and a
+# partly routed net, an unconstrained endpoint and an SDC line that matches
+# nothing, and list its negative slack as pending
+check-layout-fails:
+	@mkdir -p $(FLOW)
+	@if $(PYTHON) scripts/check_layout.py --flow tests/cases/layout_broken --pending tests/cases/layout_broken/pending \
+	  $(LAYOUT_LEFS) > $(FLOW)/check_layout_broken.txt 2>&1; then \
+	  cat $(FLOW)/check_layout_broken.txt; echo "check_layout passed a broken layout"; exit 1; fi
+	@grep "FAIL macros" $(FLOW)/check_layout_broken.txt
+	@grep "FAIL routing unrouted" $(FLOW)/check_layout_broken.txt
+	@grep "FAIL routing traced" $(FLOW)/check_layout_broken.txt
+	@grep "FAIL constrained shift" $(FLOW)/check_layout_broken.txt
+	@grep "FAIL sdc func" $(FLOW)/check_layout_broken.txt
+	@grep "PENDING slack" $(FLOW)/check_layout_broken.txt
 
 clean-flow:
 	rm -rf $(FLOW)/1_* $(FLOW)/2_* $(FLOW)/3_* $(FLOW)/4_* $(FLOW)/5_* $(FLOW)/6_* $(FLOW)/final.* $(FLOW)/logs \

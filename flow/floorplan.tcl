@@ -137,7 +137,7 @@ puts [format "floorplan: datapath strip %.1f um wide, south band %.1f um tall, n
 
 # Channel blockages
 # Port 1 pins sit on the top and right macro edges.  The rows in a band above each
-# macro top and beside each cluster of right-edge port 1 pins stay open.  The rest
+# macro top and next to each cluster of right-edge port 1 pins stay open.  The rest
 # of the channels inside the field gets soft blockages, which keep global placement
 # out and still let legalization and taps use the rows (partial blockages count
 # as hard ones in the placement check, so the taps under them would fail it).
@@ -187,12 +187,14 @@ for {set column 0} {$column < $field_columns} {incr column} {
   } else {
     set x1 [expr {[lindex $field_x [expr {$column + 1}]] - $macro_halo}]
   }
+  set reach [expr {min($x0 + $port1_reach, $x1)}]
   foreach y [lrange $field_y 0 end] {
     set from [expr {$y - $macro_halo}]
     foreach window $windows {
       set to [expr {$y + [lindex $window 0] - $port1_band}]
       channel_blockage $x0 $from $x1 $to
       set from [expr {$y + [lindex $window 1] + $port1_band}]
+      channel_blockage $reach $to $x1 $from
     }
     channel_blockage $x0 $from $x1 [expr {$y + $macro_height}]
   }

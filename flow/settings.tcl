@@ -63,7 +63,11 @@ set macro_height 416.54
 set macro_halo 10.0
 set field_columns 3
 set field_rows 4
-set column_channel 40.0
+# Port 1 pins on the right edge of one column face port 0 pins on the left edge
+# of the next.  With 40 um column channels the global route left 3,064 gcells
+# congested, most of them in these channels, and one net took an 8.4 mm detour
+# that broke the slew limit; 60 um left 822 and no slew or load violation.
+set column_channel 60.0
 set row_channel_min 60.0
 set north_channel_min 60.0
 set east_channel 40.0
@@ -94,8 +98,12 @@ set die_height [expr {$core_height + 2 * $core_margin_y}]
 
 # Channel blockages
 # Rows next to port 1 (top and right macro edges) stay open for the read capture
-# flops over this band; the rest of each channel gets a soft blockage.
+# flops over this band; the rest of each channel gets a soft blockage.  Beside
+# the right-edge port 1 pins the open rows reach this far east of the halo, so
+# the side of a column channel that faces the next column's port 0 pins stays
+# free for their wires.
 set port1_band 16.0
+set port1_reach 20.0
 
 # Pins
 set pin_hor_layer met3
@@ -197,7 +205,7 @@ set route_hold_margin 0.05
 # The adjustments of 0.6, 0.45, 0.2 and 0.15 that halve detailed routing on
 # smaller sky130hd blocks left 14,219 congested gcells here, 0.45, 0.35, 0.1 and
 # 0.1 left 5,721 and these about 3,000, most of them at the SRAM pins in the
-# column channels.  Detailed routing then ends clean.
+# 40 um column channels that the field had then.  Detailed routing then ends clean.
 set layer_adjustments {met1 0.3 met2 0.2 met3 0.1 met4 0.1}
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_ratio_margin 30
@@ -209,6 +217,17 @@ set rc_rules_min $rc_rules_dir/rules.openrcx.sky130A.min.calibre
 
 # Detailed routing stops after this many iterations, with what is left reported
 set route_iterations 30
+
+# Electrical clean-up after routing
+# Repair keeps this share of each slew and capacitance limit, in percent, in
+# hand for the difference between its estimate of the new wires and their
+# extraction once routed.  At 20% it also buffered nets that met their limits,
+# in the crowded column channels, and the rerouted pieces took detours of up to
+# 2 mm that broke the limits; the stage now repairs only a layout that breaks
+# them, with a small margin, for at most this many rounds.
+set eco_slew_margin 5
+set eco_cap_margin 5
+set eco_rounds 3
 
 # Fill, largest first
 set fill_cells {

@@ -509,7 +509,8 @@ def check_macros(report, settings, floorplan, grid):
     column_gaps = [um(xs[i + 1] - xs[i]) - width for i in range(columns - 1)]
     target = number(settings, "column_channel")
     report.result("macros", all(target <= g < target + 1.0 for g in column_gaps),
-                  "column channels %s um (%.0f to %.0f)" % (" ".join("%.2f" % g for g in column_gaps), target, target + 1))
+                  "column channels %s um (column_channel %.0f um, up to %.0f)"
+                  % (" ".join("%.2f" % g for g in column_gaps), target, target + 1))
     row_gaps = [um(ys[i] - ys[i + 1]) - height for i in range(rows - 1)]
     target = number(settings, "row_channel_min")
     grid_top = number(settings, "macro_top_grid")
