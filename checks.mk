@@ -1,12 +1,15 @@
 # Checks: sign-off groups, the early constraint check on the placed layout, and the project's own scripts
 
-SIGNOFF := signoff run signoff/htp_core.toml
-SIGNOFF_FAST := lock,design,bench,mutants
+SIGNOFF := signoff run signoff/htp_core.toml -j 8
+SIGNOFF_FAST := lock,design,bench,mutants,coverage
 
 .PHONY: ci signoff-fast signoff-early
 
-# What CI runs on every landing
-ci: signoff-fast place check-floorplan check-floorplan-fails signoff-early
+# What CI runs on every landing: the sign-off groups that need only the sources, the layout at full
+# size through detailed routing and GDS, and the project's own checks, each with its failing case
+ci: signoff-fast gds picture check-floorplan check-floorplan-fails signoff-early \
+    check-layout check-layout-fails eqcheck eqcheck-fails \
+    check-scan check-scan-fails check-xprop check-xprop-fails
 
 signoff-fast:
 	$(SIGNOFF) --only $(SIGNOFF_FAST)
