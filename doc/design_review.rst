@@ -231,3 +231,11 @@ review of the same kind, which added the findings R3-2 to R3-12.
      - low
      - each stated in the interface
      - ``turns``, ``core_reset``
+   * - R4-1
+     - Run r04: at 40 um the column channels, where one macro's port-1 pins
+       face the next macro's port-0 pins, left 2,676 congested gcells and
+       detours of up to 8.4 mm that broke the 1.5 ns slew limit at 628 pins
+     - high
+     - column channels widened to 60 um inside the same die; the datapath
+       strip narrows from 427 to 386.5 um
+     - run r05: congestion, the sign-off's electrical check

@@ -426,44 +426,61 @@ layer. Signals route on met1 to met4; the power grid uses met1 rails, met4
 vertical straps and met5 horizontal straps.
 
 The twelve macros form a field of three columns by four rows in the north-east,
-unrotated, with 40 um channels between columns, 60 um channels between rows, a
-60 um channel along the north core edge and a 40 um channel along the east
+unrotated, with 60 um channels between columns, 66.46 um channels between rows,
+a 60 um channel along the north core edge and a 40 um channel along the east
 edge. The edge channels exist because port 1's pins (read data on the top edge,
 address and select on the right edge) need rows beside them for their capture
 flip-flops; without them a read-data wire of over 300 um would exceed the
-macro's 27.6 fF output limit. The west column holds the orbit unit's macros,
-next to the dividers; the other two hold the turn buffer's.
+macro's 27.6 fF output limit. The row pitch is 483.0 um, the smallest multiple
+of 6.9 um that leaves a 60 um row channel, because macro tops 0.8 um above a
+6.9 um grid line let the router reach their top-edge pins. The column channels
+are 60 um because, at 40 um, one macro's port-1 pins facing the next macro's
+port-0 pins left 2,676 congested gcells after global routing and detours that
+broke the slew limit (run r04); at 60 um 822 remain. The west column holds the
+orbit unit's macros, next to the dividers; the other two hold the turn
+buffer's.
 
-The field measures 3 x 683.1 + 2 x 40 + 40 = 2,169 um by
-4 x 416.5 + 3 x 60 + 60 = 1,906 um. The datapath takes the strip west of it,
-below the keep-out, with the framer at the input pins, the equalizer east of it
-and the dividers facing the orbit column. The packet unit sits in the band
-below the field at the south-east corner, next to the output pins.
+The datapath takes the strip west of the field, below the keep-out, with the
+framer at the input pins, the equalizer east of it and the dividers facing the
+orbit column. The packet unit sits in the band below the field at the
+south-east corner, next to the output pins.
 
 Utilization is defined over the area free of macros, their 10 um halos and the
-keep-out, with the rows left in the channels counted as free. For 1.0 mm2 of
-cells at 55%:
+keep-out, with the rows left in the channels counted as free. The plan sized
+the die for 1.0 mm2 of cells at 55%, which gave 2,710 x 2,085 um. Synthesis
+measured far less, 0.47 mm2 of standard cells at the largest TAPS of 10 and
+0.52 mm2 with scan flops, for which 55% would need a core of about
+2,512 x 1,932 um. That core is lower than the field (2,210 x 1,942 um with its
+channels) and narrower than the field with the keep-out beside it. The die is
+therefore the smallest 1.3:1 one that holds the field above a south band of
+about 60 um for the packet unit and the south pins:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Area (mm2)
+     - Size
+   * - die
+     - 2,617.4 x 2,015.5 um, 5.28 mm2
+   * - core
+     - 2,606.4 x 2,004.6 um
    * - 12 macros with halos, 703.1 x 436.5 um each
-     - 3.68
+     - 3.68 mm2
    * - keep-out, 360 x 360 um
-     - 0.13
-   * - free area for 1.0 mm2 at 55%
-     - 1.82
-   * - die, 2,710 x 2,085 um
-     - 5.65
+     - 0.13 mm2
+   * - free area
+     - 1.42 mm2
+   * - datapath strip west of the field
+     - 386.5 um wide
+   * - south band
+     - 65.6 um tall
+   * - utilization of the free area, cells and taps (run r05)
+     - 46%, against the 55% target
 
-That leaves a strip of 541 um west of the field and a band of 179 um below it.
-The outline is recomputed from the measured cell area after the first
-synthesis and frozen at RTL freeze. Below about 0.8 mm2 of cells the south band
-falls under 100 um and no longer holds the packet unit, and the arrangement
-must then be revised. Sign-off's utilization counts the whole core, so the
-project's own floorplan check measures it by this definition.
+The 55% target is missed and listed as open: TAPS is at the top of its range
+and nothing else may be added to reach a size. Sign-off's utilization counts
+the whole core, so the project's own floorplan check measures it by this
+definition.
 
 Power
 -----
