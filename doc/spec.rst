@@ -549,3 +549,16 @@ last windows are still blocked when they reach the orbit unit after the next
 turn marker. B1 builds its two flops (the kick state at the orbit unit and the
 sticky error bit at the packet unit) and about a dozen gates from the spare
 groups, whose two flops each sit on an ungated ``core_clk`` leaf.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit b78f9cc (TAPS 10). Synthesis of that RTL measures
+42,902 cells and 0.47 mm2 of standard cells (0.52 mm2 once the flops are scan
+flops), and the routed layout of run r04 holds 670,170 um2 of cells without
+fill, decap and taps. At 55% of the area free of macros, halos and keep-out
+that cell area asks for a core of about 2,512 x 1,932 um, which cannot hold the
+SRAM field, so the outline is frozen at the smallest 1.3:1 die that does:
+2,617.4 x 2,015.5 um, a die area of 5,275,400 um2. From here on an RTL change
+needs a reason from a report, a review or a failing test, and its commit names
+that reason.
