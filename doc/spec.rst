@@ -474,8 +474,13 @@ about 60 um for the packet unit and the south pins:
      - 386.5 um wide
    * - south band
      - 65.6 um tall
-   * - utilization of the free area, cells and taps (run r05)
+   * - utilization of the free area (run r05)
      - 46%, against the 55% target
+
+The utilization figure counts every placed cell (the synthesized logic, the
+buffers that repair adds, spares and taps: 0.65 mm2 in r05) over the free
+area, so it is higher than the 37% that the synthesized cells alone would
+give.
 
 The 55% target is missed and listed as open: TAPS is at the top of its range
 and nothing else may be added to reach a size. Sign-off's utilization counts
@@ -488,7 +493,9 @@ Power
 The met5 straps run east-west across the macros and join their met4 rings;
 they are fed at both ends on the west and east edges, where the chip's ring
 abuts. The static drop limit is 3% per rail, with 5 mW for each SRAM (60 mW
-for twelve). Sign-off computes the drop at the typical corner, where 3% of
+for twelve). The block's drop adds to the drop in the chip's grid up to the
+ring, so the block takes half of the limit, 1.5%, and leaves the other half to
+the chip; the sign-off configuration tightens its drop bar to 1.5%. Sign-off computes the drop at the typical corner, where 3% of
 1.8 V is 54 mV; the layout's own estimate uses the slow corner's 1.60 V, where
 it is 48 mV.
 
