@@ -239,3 +239,40 @@ review of the same kind, which added the findings R3-2 to R3-12.
      - column channels widened to 60 um inside the same die; the datapath
        strip narrows from 427 to 386.5 um
      - run r05: congestion, the sign-off's electrical check
+   * - R4-2
+     - The narrower strip holds the equalizer, dividers and framer at an
+       estimated 58 to 61% of its rows before repair, near the routable limit
+     - high
+     - none in the outline yet; routing of the narrower strip is judged on the
+       routed layout, and a region figure for the strip is to be added to the
+       floorplan check
+     - run r05 routing; region figure not built yet
+   * - R4-3
+     - The timing budget left out the 5% derate on a 4.8 ns clock tree, worth
+       0.33 to 0.43 ns on paths whose clocks part near the root
+     - high
+     - none in the RTL: sign-off times with derated propagated clocks, and
+       every path met with that in r04 (+0.138 ns)
+     - sign-off's slack check, r04 and r05
+   * - R4-4
+     - A plain 150 um grid places spare groups in few channels, leaving points
+       500 um from a spare, where a metal-only change may need one
+     - high
+     - open: groups along each channel's centre line are to be added before
+       revision B1 is built; the floorplan check is to measure the largest
+       distance from a row to a group
+     - not built yet
+   * - R4-5
+     - The utilization figure, the congestion counts and the scan-flop area
+       were quoted on different bases
+     - medium
+     - the specification states what the utilization counts, and each
+       congestion figure names its run
+     - r05 floorplan check
+   * - R4-6
+     - The block took the whole 3% drop limit, although the chip's grid adds
+       its own drop
+     - medium
+     - the block takes 1.5% and the chip's grid the rest; sign-off holds the
+       locked 3%, and the run records compare the figure with 1.5%
+     - sign-off's drop figure in the run records

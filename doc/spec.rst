@@ -495,7 +495,8 @@ they are fed at both ends on the west and east edges, where the chip's ring
 abuts. The static drop limit is 3% per rail, with 5 mW for each SRAM (60 mW
 for twelve). The block's drop adds to the drop in the chip's grid up to the
 ring, so the block takes half of the limit, 1.5%, and leaves the other half to
-the chip; the sign-off configuration tightens its drop bar to 1.5%. Sign-off computes the drop at the typical corner, where 3% of
+the chip. Sign-off's drop check holds the block to the whole 3%, which the
+locked limits set; the run records compare its figure with the 1.5% share. Sign-off computes the drop at the typical corner, where 3% of
 1.8 V is 54 mV; the layout's own estimate uses the slow corner's 1.60 V, where
 it is 48 mV.
 

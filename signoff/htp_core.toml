@@ -3,10 +3,6 @@ include = "signoff/htp_core.limits.toml"
 design = "design.json"
 patience = 3
 
-[limits]
-# The chip's grid up to the ring takes the other half of the drop
-ir_drop_pct = 1.5
-
 [files]
 synth = "build/synth/htp_core.v"
 def = "build/flow/final.def"
