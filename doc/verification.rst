@@ -1,0 +1,119 @@
+=====================================
+Helmsdale-HTP core: verification
+=====================================
+
+The core is verified against the specification and the interface document by
+a self-checking testbench (``tb/htp_tb.sv``) and a transaction-level reference
+model (``model/htp_model.sv``), both written from those documents and not from
+the RTL. The bench drives the ports only, predicts every output word with the
+model, and checks window words in order and readback words in request order.
+Every run also checks the latency limit on every window, that ``out_valid``
+is low while ``link_rst_n`` is low, and the SRAM wrapper's assertion that a
+macro's two ports never meet on one address.
+
+Bench runs
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - 128 back-to-back windows over eight slots after a warm-up, with a
+       register readback and a record readback running; prints
+       ``FIGURE latency_cycles`` and ``FIGURE window_cycles``
+   * - ``config``
+     - every register after reset, writes with bits outside the fields, taps,
+       pedestals, threshold and shift changed between windows, a burst of
+       reads under load, CLEAR_DROPPED
+   * - ``core_reset``
+     - core reset alone in mid-window with a marker and a freeze during it; a
+       window, a marker and a freeze at the first edge after it; reset values
+   * - ``link_reset``
+     - link reset alone in mid-traffic: ``out_valid`` low at once, words
+       dropped and counted, output resuming with a header, a window in the
+       first core cycle after the release
+   * - ``freeze``
+     - 76 turns of five slots with cut and missing tracked windows, freeze, a
+       pedestal write, all 4,096 record words, a wrapping stream, a count
+       above 4,096, a replaced stream
+   * - ``malformed``
+     - windows cut by a gap, a configuration beat and a new start after 1 to
+       15 beats, a cut window followed at once by the same slot, stray beats
+   * - ``in_flight``
+     - window A, setting writes, window B at once; an orbit clear behind a
+       window of a seeded slot
+   * - ``busy_readback``
+     - readback of the record being written and of the current turn's record;
+       register reads before, during and after a stream
+   * - ``average``
+     - 1,000 turns with a constant offset at k = 4 and k = 7; each slice must
+       settle at the edge of the stated dead zone
+   * - ``turns``
+     - turn markers in mid-window, with a start, on a cut start and on a
+       configuration beat; freeze at every point of a turn; ARM with freeze;
+       reads in a marker's cycle; the header's track field
+   * - ``threshold``
+     - threshold 0, sums at and around the threshold, saturation, flagged
+       slices keeping or deferring their average
+   * - ``isolated``
+     - single windows, whose last data word must not wait for a later window
+
+Results
+=======
+
+All twelve runs pass with seeds 1 to 10. The workload run measures a worst
+window latency of 31.8 core cycles against the limit of 40 and 16.0 core cycles
+per window. Sign-off's groups that need only the sources pass: design, bench,
+coverage (90% of lines and branches reached) and mutants (29 of 30 mutants over
+all modules and 19 of 20 in control logic caught).
+
+Two mutants survive. Mutant 20 sets the reset value of the turn buffer's
+``record_first`` to 1. That register is loaded at every stream start before a
+stream can issue a word, and it is read only while a stream issues, so the
+reset value never reaches an output: no test can catch it, and the sign-off's
+proof of that did not finish within its time. Mutant 108 lets a readback entry
+be written into the FIFO whatever the write side's count. The turn buffer
+supplies at most one word per core cycle, less than the link drains, so the
+FIFO never fills and window latency is the same with the mutant; only the pace
+of a stream on an idle link changes (300 words in 2,992 ns instead of
+4,488 ns), and the interface document states no pace. It stays as a known
+weakness of the bench.
+
+Known limits of the bench: the model predicts a whole record's words at once,
+so a word whose record changes after the prediction is also accepted as a
+status word (a separate check requires one record's data words to come from
+one window); the words dropped across a link reset are checked against a bound,
+not an exact count; STATUS.dropped saturating at FFFFh and TAPS values other
+than the one built are not run.
+
+The project's own checks
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - Failing case it is shown on
+   * - ``make check-scan``
+     - shift a random and a 0011 pattern through all eight chains of the
+       routed netlist, with the clocks in phase and with ``link_clk`` late
+     - reset bypass cut; lockup latch on the wrong phase
+   * - ``make check-xprop``
+     - the RTL and the synthesized netlist from unknown values: ``out_valid``
+       and every register read known after reset
+     - ``out_valid`` without its reset
+   * - ``make check-floorplan``
+     - utilization by the plan's definition, keep-out, pin sides, macro
+       arrangement, spare groups, chains, routing layers
+     - a macro turned
+   * - ``make check-layout``
+     - placement, supplies, unrouted nets, unmatched constraints,
+       unconstrained endpoints, router DRC and negative slack, unless listed
+       open
+     - a layout with an unplaced macro and unrouted nets
+   * - ``make eqcheck``
+     - the routed netlist proved equal to the RTL with scan held off
+     - one gate swapped
