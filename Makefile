@@ -154,8 +154,9 @@ check-layout: $(FLOW)/6_final.odb
 	  --report $(FLOW)/reports/check_layout.txt
 
 # The same check must fail on a layout with an unplaced SRAM, an unrouted and a
-# partly routed net, an unconstrained endpoint and an SDC line that matches
-# nothing, and list its negative slack as pending
+# partly routed net, an unconstrained endpoint, an SDC line that matches
+# nothing, an antenna, an unbuffered port, a slew violation and a tie cell
+# beside a logic cell, and list its negative slack as pending
 check-layout-fails:
 	@mkdir -p $(FLOW)
 	@if $(PYTHON) scripts/check_layout.py --flow tests/cases/layout_broken --pending tests/cases/layout_broken/pending \
@@ -166,6 +167,10 @@ check-layout-fails:
 	@grep "FAIL routing traced" $(FLOW)/check_layout_broken.txt
 	@grep "FAIL constrained shift" $(FLOW)/check_layout_broken.txt
 	@grep "FAIL sdc func" $(FLOW)/check_layout_broken.txt
+	@grep "FAIL antenna check_antennas" $(FLOW)/check_layout_broken.txt
+	@grep "FAIL electrical port_buffers" $(FLOW)/check_layout_broken.txt
+	@grep "FAIL electrical limits/func_slow" $(FLOW)/check_layout_broken.txt
+	@grep "FAIL tie npc.2" $(FLOW)/check_layout_broken.txt
 	@grep "PENDING slack" $(FLOW)/check_layout_broken.txt
 
 clean-flow:
@@ -173,3 +178,24 @@ clean-flow:
 	  $(FLOW)/reports $(FLOW)/views
 
 include checks.mk
+
+# Clock arrival at the port interfaces' registers and at the SRAM clock pins, at both corners
+.PHONY: port-clocks port-clocks-fails
+
+port-clocks: $(FLOW)/6_final.odb
+	@mkdir -p $(FLOW)/logs
+	@failed=0; for corner in slow fast; do \
+	  PORT_CLOCKS_CORNER=$$corner $(PNR) -exit flow/port_clocks.tcl > $(FLOW)/logs/port_clocks_$$corner.log 2>&1 || failed=1; \
+	  cat $(FLOW)/reports/port_clocks_$$corner.txt || failed=1; \
+	done; test $$failed = 0
+
+# The same check must fail on a copy with one SRAM's clk1 moved back to the root clock net
+PORT_CLOCKS_BAD := $(FLOW)/port_clocks_bad
+port-clocks-fails: $(FLOW)/6_final.odb
+	@mkdir -p $(PORT_CLOCKS_BAD)
+	PORT_CLOCKS_DB=$(PORT_CLOCKS_BAD)/6_final.odb $(PNR) -exit tests/cases/sram_clock_on_root.tcl \
+	  > $(PORT_CLOCKS_BAD)/copy.log 2>&1 || { tail -n 20 $(PORT_CLOCKS_BAD)/copy.log; exit 1; }
+	@if PORT_CLOCKS_DB=$(PORT_CLOCKS_BAD)/6_final.odb PORT_CLOCKS_OUT=$(PORT_CLOCKS_BAD) PORT_CLOCKS_CORNER=slow \
+	  $(PNR) -exit flow/port_clocks.tcl > $(PORT_CLOCKS_BAD)/check.log 2>&1; then \
+	  cat $(PORT_CLOCKS_BAD)/port_clocks_slow.txt; echo "port clocks passed an SRAM clock on the root net"; exit 1; fi
+	@grep "u_turn.u_ram2.u_sram/clk1 .* FAIL" $(PORT_CLOCKS_BAD)/port_clocks_slow.txt

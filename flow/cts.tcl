@@ -22,6 +22,8 @@ set_mode func
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $route_clock_layer_min-$clock_layer_max
+# Tie cells keep a site free on each side in every legalization, repair's own too
+set_placement_padding -masters $spare_tie -left 1 -right 1
 set block [ord::get_db_block]
 
 # SRAM clock pins off the clock nets
@@ -104,14 +106,9 @@ foreach {iterm root} $sram_clocks {
     [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
-# Scan enable tree
-# Both modes hold scan_en by case analysis, which hides its loads from repair;
-# released here, repair buffers it, and the SDC read below holds it again.
-foreach mode {func shift} {
-  set_mode $mode
-  unset_case_analysis [get_ports $scan_enable_port]
-}
-set_mode func
+# Scan enable and test mode trees
+# Released here, repair buffers them, and the SDC read below holds them again.
+release_case_ports
 estimate_parasitics -placement
 repair_design
 

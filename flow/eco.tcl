@@ -24,6 +24,8 @@ set_mode func
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $route_clock_layer_min-$clock_layer_max
+# Tie cells keep a site free on each side in every legalization, repair's own too
+set_placement_padding -masters $spare_tie -left 1 -right 1
 set block [ord::get_db_block]
 file mkdir $flow_dir/reports
 
@@ -45,6 +47,7 @@ proc limit_line {label} {
   global scenes
   set line $label
   set total 0
+  release_case_ports
   foreach {scene mode corner} $scenes {
     foreach {kind option} {slew -max_slew capacitance -max_capacitance fanout -max_fanout} {
       tee -variable text -quiet [list report_check_types $option -violators -scenes $scene]
@@ -53,6 +56,7 @@ proc limit_line {label} {
       incr total $count
     }
   }
+  hold_case_ports
   return [list $line $total]
 }
 
@@ -89,18 +93,20 @@ proc drc_markers {report} {
 # The routed database as it stands is the first result
 # A round's database replaces the kept one only if it has fewer limit
 # violations, no router violation or antenna, and no negative slack.
+write_db $flow_dir/5_eco.odb
+write_def $flow_dir/5_eco.def
 read_extraction 5_eco_before
 lassign [limit_line "before"] line violations
 set summary_lines [list $line]
+release_case_ports
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/eco_before.rpt
+hold_case_ports
 file copy -force $flow_dir/reports/eco_before.rpt $flow_dir/reports/eco_after.rpt
 set drc_report $flow_dir/reports/route_drc.rpt
 set markers [drc_markers $drc_report]
 set antennas [check_antennas -report_file $flow_dir/reports/eco_antenna.rpt]
 set slack [worst_scene_slack]
 set kept [list $violations $markers $antennas $slack 0]
-write_db $flow_dir/5_eco.odb
-write_def $flow_dir/5_eco.def
 foreach stale [glob -nocomplain $flow_dir/reports/eco_drc*.rpt $flow_dir/reports/eco_antenna_round*.rpt] {
   file delete $stale
 }
@@ -136,7 +142,9 @@ while {($current_violations > 0 || $current_slack < 0) && $round < $eco_rounds} 
   # their extraction once routed.  Setup and hold are mended in the same
   # session, since new buffers on long nets can slow a path that met its clock.
   global_route -start_incremental
+  release_case_ports
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  hold_case_ports
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $route_hold_margin
 
@@ -158,10 +166,11 @@ while {($current_violations > 0 || $current_slack < 0) && $round < $eco_rounds} 
     $inst setPlacementStatus PLACED
   }
 
-  # The tie cells' padding keeps new cells away from them; cells that earlier
-  # stages placed are not held to it, so it is dropped before the legality check.
+  # The legality check runs on the cells' own outlines; the final check
+  # counts tie cells that abut another cell.
   set_placement_padding -masters $spare_tie -left 0 -right 0
   check_placement
+  set_placement_padding -masters $spare_tie -left 1 -right 1
 
   # Wires of the nets whose pins changed or moved
   # Their old wires no longer reach the pins; the router lays them again.
@@ -206,11 +215,19 @@ while {($current_violations > 0 || $current_slack < 0) && $round < $eco_rounds} 
   set round_drc $flow_dir/reports/eco_drc_round$round.rpt
   detailed_route -output_drc $round_drc -droute_end_iter $route_iterations
 
+  # Antennas left on the detailed routes
+  set round_antennas [check_antennas -report_file $flow_dir/reports/eco_antenna_round$round.rpt]
+  if {$round_antennas > 0} {
+    set round_antennas [diode_round $round_drc $flow_dir/reports/eco_antenna_round$round.rpt]
+  }
+
   # Judgement of the round
+  # Extraction drops the router's patches, so the round's database is written first.
+  write_db $flow_dir/5_eco_round.odb
+  write_def $flow_dir/5_eco_round.def
   read_extraction 5_eco
   lassign [limit_line "round $round"] line round_violations
   set round_markers [drc_markers $round_drc]
-  set round_antennas [check_antennas -report_file $flow_dir/reports/eco_antenna_round$round.rpt]
   set round_slack [worst_scene_slack]
   lappend summary_lines [format "%s  router %d  antennas %d  worst_slack %.3f" $line $round_markers $round_antennas $round_slack]
   set current_violations $round_violations
@@ -223,9 +240,11 @@ while {($current_violations > 0 || $current_slack < 0) && $round < $eco_rounds} 
   set drc_report $flow_dir/reports/eco_drc.rpt
   file copy -force $round_drc $drc_report
   file copy -force $flow_dir/reports/eco_antenna_round$round.rpt $flow_dir/reports/eco_antenna.rpt
+  release_case_ports
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/eco_after.rpt
-  write_db $flow_dir/5_eco.odb
-  write_def $flow_dir/5_eco.def
+  hold_case_ports
+  file rename -force $flow_dir/5_eco_round.odb $flow_dir/5_eco.odb
+  file rename -force $flow_dir/5_eco_round.def $flow_dir/5_eco.def
 }
 
 # Result, of the database that was kept

@@ -81,6 +81,9 @@ write_db $flow_dir/6_final.odb
 write_def $flow_dir/final.def
 write_verilog $flow_dir/final.v
 
+# The DEF as a fresh session reads it, which is what sign-off sees
+exec [info nameofexecutable] -no_splash -exit flow/final_check.tcl >& $flow_dir/logs/6_final_check.log
+
 # Final timing on extracted parasitics, per mode and corner
 set ::clock_tree_built 1
 # Each SDC's messages go to a log of their own, where a name that matches nothing shows
@@ -178,6 +181,14 @@ dict for {kind count} $counts {
   puts $summary "cells_$kind $count"
 }
 puts $summary "antennas $antennas"
+set channel [open $flow_dir/reports/final_electrical.txt]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^(antennas|port_buffers|tie_cells|scene) } $line]} {
+    puts $summary "def_$line"
+  }
+}
+close $channel
+release_case_ports
 foreach {scene mode corner} $scenes {
   set line "$scene limits"
   foreach {kind option} {slew -max_slew capacitance -max_capacitance fanout -max_fanout} {
@@ -186,6 +197,7 @@ foreach {scene mode corner} $scenes {
   }
   puts $summary $line
 }
+hold_case_ports
 foreach {scene mode corner} $scenes {
   puts $summary [clock_slack_line $scene max]
   puts $summary [clock_slack_line $scene min]
@@ -197,4 +209,5 @@ report_clock_skew -scenes func_slow -digits 3 > $report
 report_clock_latency -scenes func_slow -digits 3 >> $report
 report_checks -path_delay max -scenes func_slow -format full_clock_expanded -fields {fanout cap slew} -digits 3 >> $report
 report_checks -path_delay min -scenes {func_fast shift_fast} -format full_clock_expanded -digits 3 >> $report
+release_case_ports
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report

@@ -13,6 +13,18 @@ read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
+set_placement_padding -masters $spare_tie -left 1 -right 1
+
+# Port buffers
+# buffer_ports leaves out inputs under case analysis (scan_en and test_mode in
+# this mode), which switch between modes, so those get theirs from
+# insert_buffer.  The buffers are dont_touch from here on, since timing-driven
+# global placement already rebuffers nets and would take some of them out.
+# Scan data ports get theirs from the scan stitch, which rewires them.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set block [ord::get_db_block]
+insert_port_buffers $block
+protect_port_buffers $block {scan_in|scan_out}
 
 # Global placement
 global_placement -timing_driven -routability_driven -density $place_density
@@ -25,6 +37,37 @@ if {$scan_flow} {
   read_sdc $sdc_file
 } else {
   puts "place: WARNING scan stitch left out (SCAN_FLOW=0), no chains"
+}
+
+# Port buffers, scan's own included, kept through every later repair
+# The stitch puts the scan enable of added flops on the port itself.
+insert_port_buffers $block
+set unbuffered {}
+foreach {name buffer} [port_buffers $block] {
+  if {$buffer eq ""} {
+    lappend unbuffered $name
+  }
+}
+puts "place: [protect_port_buffers $block] port buffers set dont_touch, ports without one: [llength $unbuffered] $unbuffered"
+
+# Port buffers beside their pins
+# Global placement pulls them toward their loads, and repair then buffers the
+# long port net itself, in timing repair with inverters.  Each goes next to its
+# pin, and its port net is dont_touch from here on.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set inset [expr {round($port_buffer_inset * $dbu)}]
+foreach {name buffer} [port_buffers $block] {
+  if {$buffer eq ""} {
+    continue
+  }
+  set port [$block findBTerm $name]
+  lassign [$port getFirstPinLocation] found x y
+  set master [$buffer getMaster]
+  set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset - [$master getHeight])}]
+  $buffer setLocation $x $y
+  [$port getNet] setDoNotTouch 1
 }
 
 # Electrical repair and legalization

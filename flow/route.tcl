@@ -24,6 +24,8 @@ set_mode func
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $route_clock_layer_min-$clock_layer_max
+# Tie cells keep a site free on each side in every legalization, repair's own too
+set_placement_padding -masters $spare_tie -left 1 -right 1
 file mkdir $flow_dir/reports
 
 # Global route
@@ -63,6 +65,10 @@ global_connect
 set drc_report $flow_dir/reports/route_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter $route_iterations
 set antennas_routed [check_antennas -report_file $flow_dir/reports/antenna.rpt]
+set antennas_detailed $antennas_routed
+if {$antennas_routed > 0} {
+  set antennas_routed [diode_round $drc_report $flow_dir/reports/antenna.rpt]
+}
 
 write_db $flow_dir/5_route.odb
 write_def $flow_dir/5_route.def
@@ -95,6 +101,7 @@ puts $summary "instances [llength [[ord::get_db_block] getInsts]]"
 puts $summary "global_route_congested_gcells $overflow"
 puts $summary "antennas_after_repair $antennas_global"
 puts $summary "detailed_route_violations $violations"
+puts $summary "antennas_detailed_route $antennas_detailed"
 puts $summary "antennas_routed $antennas_routed"
 foreach {scene mode corner} $scenes {
   puts $summary [clock_slack_line $scene max]

@@ -20,8 +20,12 @@ set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set slow_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set site unithd
+# The npc of and2_0 stands under 0.27 um from that of 65 other cells when they
+# abut, every decap among them, which breaks npc.2 (and2_1, of the same outline,
+# breaks it beside none), so repair may not size a cell down to it.
 set dont_use_cells {
   sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__and2_0
 }
 
 # SRAM views
@@ -147,6 +151,79 @@ set tap_distance 14
 set place_density 0.65
 set scan_flow [setting_from_env SCAN_FLOW 1]
 
+# Port buffers
+# Every switching port meets a buffer of its own.  They are dont_touch from the
+# placement on, so that no repair removes, resizes or bypasses them; buf_4 is
+# strong enough for the nets behind them, which repair still buffers.
+set port_buffer sky130_fd_sc_hd__buf_4
+set port_buffer_forced {scan_en test_mode}
+set port_buffer_inset 2.0
+set buffer_master_pattern {__(buf|bufbuf|clkbuf|dlygate[a-z0-9]*|dlymetal[a-z0-9]*)_[0-9]+$}
+
+# The buffer that a port's net meets alone, antenna diodes aside, or "" if none
+proc port_buffer {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set iterms {}
+  foreach iterm [$net getITerms] {
+    if {![string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
+      lappend iterms $iterm
+    }
+  }
+  if {[llength $iterms] != 1 || [$net getBTermCount] != 1} {
+    return ""
+  }
+  set iterm [lindex $iterms 0]
+  set inst [$iterm getInst]
+  if {![regexp $::buffer_master_pattern [[$inst getMaster] getName]]} {
+    return ""
+  }
+  set port [lindex [$net getBTerms] 0]
+  set pin [[$iterm getMTerm] getName]
+  if {[$port getIoType] eq "INPUT" && $pin eq "A"} {
+    return $inst
+  }
+  if {[$port getIoType] eq "OUTPUT" && $pin eq "X"} {
+    return $inst
+  }
+  return ""
+}
+
+# Signal ports other than the clocks, with their buffers or "", as pairs
+proc port_buffers {block} {
+  set pairs {}
+  foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {[$port getSigType] in {POWER GROUND} || $name in {core_clk link_clk}} {
+      continue
+    }
+    lappend pairs $name [port_buffer [$port getNet]]
+  }
+  return $pairs
+}
+
+# Buffers for the ports that buffer_ports leaves out, each behind its port
+proc insert_port_buffers {block} {
+  foreach name $::port_buffer_forced {
+    set net [[$block findBTerm $name] getNet]
+    if {$net ne "NULL" && [port_buffer $net] eq ""} {
+      insert_buffer -buffer_cell $::port_buffer -net [get_nets [$net getName]] -buffer_name ${name}_port_buffer
+    }
+  }
+}
+
+proc protect_port_buffers {block {skip {}}} {
+  set protected 0
+  foreach {name buffer} [port_buffers $block] {
+    if {$buffer ne "" && ![regexp "^($skip)\\\[" $name]} {
+      $buffer setDoNotTouch 1
+      incr protected
+    }
+  }
+  return $protected
+}
+
 # Spare cells
 set spare_pitch 150.0
 set spare_fraction 0.02
@@ -188,7 +265,29 @@ set cts_max_skew 0.15
 set cts_cluster_size 30
 set cts_cluster_diameter 100
 set sram_clock_pins {clk0 clk1}
-set scan_enable_port scan_en
+
+# Ports held by case analysis in both modes
+# Their nets carry no slew in the timer while held, yet sign-off holds them to
+# the limits, so repair and the limit counts see them released.  The values
+# are those of the SDCs, set again for timing.
+set case_ports {scan_en test_mode}
+set case_values {func 0 shift 1}
+
+proc release_case_ports {} {
+  foreach {mode value} $::case_values {
+    set_mode $mode
+    unset_case_analysis [get_ports $::case_ports]
+  }
+  set_mode func
+}
+
+proc hold_case_ports {} {
+  foreach {mode value} $::case_values {
+    set_mode $mode
+    set_case_analysis $value [get_ports $::case_ports]
+  }
+  set_mode func
+}
 
 # Clock nets may use met2 from here on.  Held to met3 and met4, a trunk through
 # a 40 um column channel between the SRAMs took a 2.1 mm detour for 0.3 mm and
@@ -210,6 +309,42 @@ set layer_adjustments {met1 0.3 met2 0.2 met3 0.1 met4 0.1}
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_ratio_margin 30
 
+# Diodes on the detailed routes for what antenna repair on the global routes
+# left, one more detailed route, and the check of its result; cells that were
+# already placed stay where they are
+proc diode_round {drc_report antenna_report} {
+  global diode_cell antenna_ratio_margin fill_cells route_iterations
+  set block [ord::get_db_block]
+  remove_fillers
+
+  # remove_fillers keeps the decaps that fill placed, which are no spacers
+  foreach inst [$block getInsts] {
+    if {[string match FILLER_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  repair_antennas $diode_cell -diode_only -ratio_margin $antenna_ratio_margin
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $drc_report -droute_end_iter $route_iterations
+  return [check_antennas -report_file $antenna_report]
+}
+
 # Extraction rules, min and max, from the kit's calibre-derived files
 set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set rc_rules_max $rc_rules_dir/rules.openrcx.sky130A.max.calibre
@@ -227,7 +362,7 @@ set route_iterations 30
 # them, with a small margin, for at most this many rounds.
 set eco_slew_margin 5
 set eco_cap_margin 5
-set eco_rounds 3
+set eco_rounds 5
 
 # Fill, largest first
 set fill_cells {

@@ -24,6 +24,9 @@ PENDING_KEYS = {
     "routing": ["%s:routing:{item}" % DESIGN, "layout_routing"],
     "drc": ["%s:routing:{item}" % DESIGN, "layout_drc"],
     "slack": ["%s:slack:{item}" % DESIGN, "layout_slack"],
+    "antenna": ["%s:antenna:{item}" % DESIGN, "layout_antenna"],
+    "electrical": ["%s:electrical:{item}" % DESIGN, "layout_electrical"],
+    "tie": ["%s:drc:{item}" % DESIGN, "layout_tie"],
 }
 
 # A name that matches nothing, as the timer words it when the SDC is read
@@ -228,6 +231,43 @@ def check_slack(report, reports):
         for kind in ("setup", "hold"):
             if not any(item.startswith("%s/%s/" % (kind, mode)) for item in seen):
                 raise CheckError("final_summary.txt has no %s line for mode %s" % (kind, mode))
+
+
+# Antennas, limits, port buffers and tie cells of the final DEF, as a fresh session read it
+def check_electrical(report, reports):
+    text = read_text(os.path.join(reports, "final_electrical.txt"))
+    antennas = ports = ties = None
+    unbuffered, abutting, scenes = [], [], []
+    for line in text.splitlines():
+        words = line.split()
+        if not words:
+            continue
+        head = words[0]
+        if head == "antennas" and len(words) == 2:
+            antennas = int(words[1])
+        elif head == "port_buffers" and len(words) == 5:
+            ports = (int(words[2]), int(words[4]))
+        elif head == "port_unbuffered":
+            unbuffered.append(words[1])
+        elif head == "tie_cells" and len(words) == 6:
+            ties = (int(words[1]), int(words[3]), int(words[5]))
+        elif head == "tie_abutting":
+            abutting.append("%s/%s" % (words[1], words[3]))
+        elif head == "scene" and len(words) == 8:
+            scenes.append((words[1], dict(zip(words[2::2], (int(v) for v in words[3::2])))))
+        else:
+            raise CheckError("unread line in final_electrical.txt: %s" % line)
+    if antennas is None or ports is None or ties is None or not scenes:
+        raise CheckError("final_electrical.txt lacks its antennas, port_buffers, tie_cells or scene lines")
+    report.result("antenna", "check_antennas", antennas == 0, "%d nets over an antenna ratio on the final DEF" % antennas)
+    report.result("electrical", "port_buffers", ports[1] == 0 and not unbuffered, "%d ports with a buffer, %d without%s"
+                  % (ports[0], ports[1], (": " + ", ".join(unbuffered[:5])) if unbuffered else ""))
+    for scene, counts in scenes:
+        over = sum(counts.values())
+        report.result("electrical", "limits/%s" % scene, over == 0, "extracted: %s"
+                      % ", ".join("%d over %s" % (count, kind) for kind, count in counts.items()))
+    report.result("tie", "npc.2", ties[1] == 0 and not abutting, "%d tie cells, %d beside a logic cell%s; %d beside a decap"
+                  % (ties[0], ties[1], (": " + ", ".join(abutting[:4])) if abutting else "", ties[2]))
 
 
 # Wires of the final DEF, traced net by net
@@ -498,6 +538,7 @@ def main():
         ("sdc", lambda: check_sdc(report, reports)),
         ("drc", lambda: check_drc(report, reports)),
         ("slack", lambda: check_slack(report, reports)),
+        ("electrical", lambda: check_electrical(report, reports)),
     ]
     try:
         facts = read_layout_facts(reports)
