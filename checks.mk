@@ -8,7 +8,7 @@ SIGNOFF_FAST := lock,design,bench,mutants,coverage
 # What CI runs on every landing: the sign-off groups that need only the sources, the layout at full
 # size through detailed routing and GDS, and the project's own checks, each with its failing case
 ci: signoff-fast gds picture check-floorplan check-floorplan-fails signoff-early \
-    check-layout check-layout-fails eqcheck eqcheck-fails \
+    check-layout check-layout-fails port-clocks port-clocks-fails eqcheck eqcheck-fails \
     check-scan check-scan-fails check-xprop check-xprop-fails
 
 signoff-fast:
