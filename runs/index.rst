@@ -62,3 +62,13 @@ of macros, halos and keep-out.
      - 0 (router), 23 npc.2 (DRC deck)
      - 52,334 / 72,469 before fill
      - 45.8%
+   * - `r05 <r05.rst>`_
+     - 6592949
+     - GDS, whole sign-off
+     - +0.129 (sign-off, worst of both clocks)
+     - 0
+     - +0.074 (ff)
+     - 802 congested gcells
+     - 0 (router), 0 (DRC deck)
+     - 51,604 / 70,416 before fill
+     - 46.0%
