@@ -54,3 +54,9 @@ check-xprop-fails:
 	  --edit rtl/htp_packet.v:tests/cases/out_valid_no_reset.sed > $(DV)/xprop_out_valid/result.txt 2>&1; then \
 	  cat $(DV)/xprop_out_valid/result.txt; echo "the reset check passed with out_valid unreset"; exit 1; fi
 	@grep "out_valid is x" $(DV)/xprop_out_valid/result.txt | head -n 2
+
+# Sign-off: the layout from the RTL to GDS, the project's own checks, then one whole run of the
+# sign-off command (about half an hour), outside CI
+.PHONY: signoff
+signoff: gds check-floorplan check-layout port-clocks eqcheck check-scan check-xprop
+	signoff run signoff/htp_core.toml -j 6

@@ -111,6 +111,71 @@ foreach stale [glob -nocomplain $flow_dir/reports/eco_drc*.rpt $flow_dir/reports
   file delete $stale
 }
 
+# Buffers and inverters of the scan-enable and test-mode trees, found from their ports
+proc case_tree_cells {block} {
+  set found {}
+  set seen [dict create]
+  set nets {}
+  foreach port $::case_ports {
+    lappend nets [[$block findBTerm $port] getNet]
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {[dict exists $seen $name] || ![regexp {__(clk)?(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} {
+        continue
+      }
+      dict set seen $name 1
+      lappend found $inst
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# One drive strength up, where the kit has it
+proc stronger_master {name} {
+  set sizes {1 2 4 6 8 12 16}
+  if {![regexp {^(.*_)([0-9]+)$} $name -> stem size]} {
+    return ""
+  }
+  foreach next [lrange $sizes [expr {[lsearch $sizes $size] + 1}] end] {
+    if {[[ord::get_db] findMaster $stem$next] ne "NULL"} {
+      return $stem$next
+    }
+  }
+  return ""
+}
+
+# Worst slew at the loads of a cell's output, by the current parasitics
+proc load_slew {inst} {
+  set worst 0.0
+  foreach out [$inst getITerms] {
+    if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$out getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {[llength $pin]} {
+          set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+      }
+    }
+  }
+  return $worst
+}
+
 # Repair rounds, each judged on the extraction of its own routes
 # New wires can take detours that the repair's estimate did not foresee, so a
 # round that leaves violations or negative slack is followed by another one on
@@ -136,6 +201,26 @@ while {($current_violations > 0 || $current_slack < 0) && $round < $eco_rounds} 
       dict set pins_before [$net getName] [net_pins $net]
     }
   }
+
+  # Scan-enable and test-mode trees
+  # Sign-off's extraction reads about 12% more resistance and capacitance than
+  # the flow's on these long nets (r05: 1.405 ns here, 1.54 ns there), so a
+  # tree buffer whose loads see more than this share of the limit goes one
+  # drive strength up, judged on the extracted wires of the round before.  Both
+  # ports are constant in both modes, so no timed path changes.
+  release_case_ports
+  set sized 0
+  foreach inst [case_tree_cells $block] {
+    if {![$inst isDoNotTouch] && [load_slew $inst] > $eco_case_tree_slew} {
+      set master [stronger_master [[$inst getMaster] getName]]
+      if {$master ne ""} {
+        replace_cell [$inst getName] $master
+        incr sized
+      }
+    }
+  }
+  hold_case_ports
+  puts "eco: round $round, $sized scan-enable and test-mode tree cells sized up"
 
   # Repair
   # The margins cover the difference between the estimate of the new wires and

@@ -361,6 +361,8 @@ set route_iterations 30
 # 2 mm that broke the limits; the stage now repairs only a layout that breaks
 # them, with a small margin, for at most this many rounds.
 set eco_slew_margin 5
+# Slew, in ns, above which a scan-enable or test-mode tree buffer is sized up
+set eco_case_tree_slew 1.3
 set eco_cap_margin 5
 set eco_rounds 5
 
