@@ -72,3 +72,26 @@ of macros, halos and keep-out.
      - 0 (router), 0 (DRC deck)
      - 51,604 / 70,416 before fill
      - 46.0%
+   * - `r06 <r06.rst>`_
+     - 6592949, ECO changed
+     - ECO, not kept
+     - −0.595 to −4.07 (flow)
+     - not recorded
+     - not run
+     - unchanged
+     - 0
+     - as r05
+     - 46.0%
+   * - `r07 <r07.rst>`_
+     - see record
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +0.127 (sign-off)
+     - 0
+     - +0.075 (ff)
+     - 802 congested gcells
+     - 0 (router), 0 (DRC deck)
+     - 51,604 / 70,416 before fill
+     - 46.0%
+
+``runs/signoff.csv`` holds the main figures of r07, written by the sign-off
+command's ``--record`` option; later whole runs are held within 2% of it.
