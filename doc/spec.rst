@@ -474,11 +474,11 @@ about 60 um for the packet unit and the south pins:
      - 386.5 um wide
    * - south band
      - 65.6 um tall
-   * - utilization of the free area (run r05)
+   * - utilization of the free area (runs r05 and r07)
      - 46%, against the 55% target
 
 The utilization figure counts every placed cell (the synthesized logic, the
-buffers that repair adds, spares and taps: 0.65 mm2 in r05) over the free
+buffers that repair adds, spares and taps: 0.65 mm2 in r05 and r07) over the free
 area, so it is higher than the 37% that the synthesized cells alone would
 give.
 
