@@ -39,7 +39,8 @@ layout run that covers the case.
      - high
      - ``test_mode`` bypasses every reset synchronizer; ``shift`` holds both
        reset ports inactive
-     - scan shift simulation of all chains with a 0011 pattern (not built yet)
+     - ``make check-scan``: all eight chains of the routed netlist with a
+       0011 and a random pattern; it fails with the bypass cut
    * - DR-04
      - The outline did not say whether channels count as free area; without
        them utilization is 62 to 70%
@@ -52,8 +53,8 @@ layout run that covers the case.
        rows; a 300 um read-data wire exceeds 27.6 fF
      - high
      - 60 um channel above the top row, 40 um beside the east column
-     - global-route run and sign-off's electrical check on the SRAM pins (not
-       run yet)
+     - runs r04 to r07; sign-off's electrical check passes on every SRAM pin
+       in r07
    * - DR-06
      - Any configuration write re-armed the turn buffer during a readback of
        several turns
@@ -192,9 +193,10 @@ review of the same kind, which added the findings R3-2 to R3-12.
      - About 300 configuration bits in the packet unit feed the datapath in
        the west strip across a 60 um band
      - medium
-     - none yet: the flat placement puts each register by its loads, so only
-       the 32-bit read path crosses; to be confirmed on the congestion map
-     - first global-route run (not run yet)
+     - none: the flat placement puts each register by its loads; the
+       congestion maps of r05 and r07 show no congestion along the south band
+       towards the strip
+     - runs r05 and r07, congestion pictures
    * - R3-7
      - Spare groups were not sized, and a spare flop on a gated leaf misses
        events
@@ -238,7 +240,7 @@ review of the same kind, which added the findings R3-2 to R3-12.
      - high
      - column channels widened to 60 um inside the same die; the datapath
        strip narrows from 427 to 386.5 um
-     - run r05: congestion, the sign-off's electrical check
+     - runs r05 and r07: congestion, the sign-off's electrical check
    * - R4-2
      - The narrower strip holds the equalizer, dividers and framer at an
        estimated 58 to 61% of its rows before repair, near the routable limit
@@ -246,14 +248,15 @@ review of the same kind, which added the findings R3-2 to R3-12.
      - none in the outline yet; routing of the narrower strip is judged on the
        routed layout, and a region figure for the strip is to be added to the
        floorplan check
-     - run r05 routing; region figure not built yet
+     - runs r05 and r07 route with 0 router violations; region figure not
+       built yet
    * - R4-3
      - The timing budget left out the 5% derate on a 4.8 ns clock tree, worth
        0.33 to 0.43 ns on paths whose clocks part near the root
      - high
      - none in the RTL: sign-off times with derated propagated clocks, and
        every path met with that in r04 (+0.138 ns)
-     - sign-off's slack check, r04 and r05
+     - sign-off's slack check, r04, r05 and r07
    * - R4-4
      - A plain 150 um grid places spare groups in few channels, leaving points
        500 um from a spare, where a metal-only change may need one
