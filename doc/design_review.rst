@@ -194,8 +194,9 @@ review of the same kind, which added the findings R3-2 to R3-12.
        the west strip across a 60 um band
      - medium
      - none: the flat placement puts each register by its loads; the
-       congestion maps of r05 and r07 show no congestion along the south band
-       towards the strip
+       congestion maps of r05 and r07 show mild congestion only in the east
+       column channel and at a few gcells of the south band by the packet
+       unit, and detailed routing ends with no violation
      - runs r05 and r07, congestion pictures
    * - R3-7
      - Spare groups were not sized, and a spare flop on a gated leaf misses
