@@ -8,7 +8,7 @@ SIGNOFF_FAST := lock,design,bench,mutants,coverage
 # What CI runs on every landing: the sign-off groups that need only the sources, the layout at full
 # size through detailed routing and GDS, and the project's own checks, each with its failing case
 ci: signoff-fast gds picture check-floorplan check-floorplan-fails signoff-early \
-    check-layout check-layout-fails port-clocks port-clocks-fails eqcheck eqcheck-fails \
+    check-layout check-layout-fails port-clocks port-clocks-fails check-equivalence check-equivalence-fails \
     check-scan check-scan-fails check-xprop check-xprop-fails
 
 signoff-fast:
@@ -58,5 +58,5 @@ check-xprop-fails:
 # Sign-off: the layout from the RTL to GDS, the project's own checks, then one whole run of the
 # sign-off command (about half an hour), outside CI
 .PHONY: signoff
-signoff: gds check-floorplan check-layout port-clocks eqcheck check-scan check-xprop
+signoff: gds check-floorplan check-layout port-clocks check-equivalence check-scan check-xprop
 	signoff run signoff/htp_core.toml -j 6

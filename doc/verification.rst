@@ -114,6 +114,6 @@ The project's own checks
        unconstrained endpoints, router DRC and negative slack, unless listed
        open
      - a layout with an unplaced macro and unrouted nets
-   * - ``make eqcheck``
+   * - ``make check-equivalence``
      - the routed netlist proved equal to the RTL with scan held off
      - one gate swapped
