@@ -48,19 +48,19 @@ define eq_run
 	cat $(1)/eqcheck.rpt
 endef
 
-.PHONY: eqcheck eqcheck-fails
+.PHONY: check-equivalence check-equivalence-fails
 
 # The prerequisites below name $(FLOW), which the Makefile sets after including this file
 .SECONDEXPANSION:
 
 # Only exit 0 with an EQUIVALENT verdict passes; a difference (1), no answer (2) or a refusal (3 to 5) fails
-eqcheck: $$(FLOW)/final.v
+check-equivalence: $$(FLOW)/final.v
 	$(call eq_inputs,$(EQ),$(FLOW)/final.v,)
 	$(call eq_run,$(EQ))
 	test "$$(cat $(EQ)/exit_code)" = 0 && grep -q "Verdict: EQUIVALENT" $(EQ)/eqcheck.rpt
 
 # The same check must find a difference, exit 1, in a copy with one gate swapped
-eqcheck-fails: $$(FLOW)/final.v
+check-equivalence-fails: $$(FLOW)/final.v
 	$(call eq_inputs,$(EQ)/fails,$(FLOW)/final.v,--swap-gate)
 	$(call eq_run,$(EQ)/fails)
 	@if [ "$$(cat $(EQ)/fails/exit_code)" != 1 ]; then echo "eqcheck found no difference in the swapped gate"; exit 1; fi
