@@ -246,11 +246,12 @@ review of the same kind, which added the findings R3-2 to R3-12.
      - The narrower strip holds the equalizer, dividers and framer at an
        estimated 58 to 61% of its rows before repair, near the routable limit
      - high
-     - none in the outline yet; routing of the narrower strip is judged on the
-       routed layout, and a region figure for the strip is to be added to the
+     - none in the outline: the floorplan check now reports the strip's own
+       figure, 66.7% of its rows placed in r07 (cells, repair buffers and
+       taps), above the whole core's 46%; the strip routes with no violation
+       and meets timing, so the outline stands, but the margin is thin
+     - runs r05 and r07 route with 0 router violations; strip figure in the
        floorplan check
-     - runs r05 and r07 route with 0 router violations; region figure not
-       built yet
    * - R4-3
      - The timing budget left out the 5% derate on a 4.8 ns clock tree, worth
        0.33 to 0.43 ns on paths whose clocks part near the root

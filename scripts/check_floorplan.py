@@ -373,6 +373,21 @@ def check_utilization(report, settings, floorplan):
         report.note("utilization", "%.1f%% is far below the %.0f%% target: the outline is larger than the cells need"
                     % (100 * utilization, 100 * target))
 
+    # Datapath strip: the rows west of the field's halos and below the keep-out, which hold the
+    # framer, equalizer and dividers; reported as a figure, with no bound of its own
+    srams = floorplan.srams()
+    if srams:
+        strip = (core[0], core[1], min(floorplan.box(s)[0] for s in srams) - floorplan.halo, floorplan.keepout[1])
+        strip_area = intersection_area(strip, core) / floorplan.dbu ** 2
+        strip_cells = 0.0
+        for cell in floorplan.standard_cells():
+            width, height = floorplan.macros[cell["master"]]["size"]
+            if strip[0] <= cell["x"] < strip[2] and strip[1] <= cell["y"] < strip[3]:
+                strip_cells += width * height
+        if strip_area > 0:
+            report.note("utilization", "datapath strip %.1f%% (cells and taps %.0f um2 over %.0f um2 of rows)"
+                        % (100 * strip_cells / strip_area, strip_cells, strip_area))
+
 
 def check_keepout(report, settings, floorplan, routing_layers):
     keepout = floorplan.keepout
