@@ -83,7 +83,7 @@ of macros, halos and keep-out.
      - as r05
      - 46.0%
    * - `r07 <r07.rst>`_
-     - see record
+     - 32db631
      - GDS, whole sign-off: SIGNOFF PASS
      - +0.127 (sign-off)
      - 0
