@@ -147,17 +147,24 @@ samples, with x[n] = 0 for n < 0. The equalizer computes
 
 where T = ``TAPS`` and h[j] are the 12-bit signed taps of the channel. Beat b
 produces y[4b] to y[4b+3], so each channel needs 4T multiply-accumulates per
-cycle: 64 for both channels at the planned 8 taps. Each output is rounded half
+cycle: 64 for both channels at the planned 8 taps and 80 at the 10 that the
+core is built with. Each output is rounded half
 up and saturated to 16 bits, e[n] = sat16((y[n] + 32) >> 6) with an arithmetic
 shift. A tap of 0x400 (1.0 in the taps' ten fraction bits) therefore gives
 e[n] = 16 x[n]. No history crosses a window boundary.
 
 The taps sit in shadow registers and are copied into the equalizer's working
-registers, behind a clock gate, when a window's first beat enters the unit. The
-multiply-accumulates are split over five stages: partial products, two stages
-of carry-save compression, the final adders, and rounding with saturation.
+registers, behind a clock gate, when a window's first beat enters the unit;
+they are Booth-recoded on the way, so the multiplier stage starts at the
+partial-product select. The multiply-accumulates take five register stages:
+the samples and history; partial products with three levels of carry-save
+compression; five more levels; the last level with the low half of the final
+adder; and the high half with saturation. The rounding constant enters the
+tree as one more row.
 
-``TAPS`` is a parameter of 4 to 10 that sets the core's size. Its default is 8.
+``TAPS`` is a parameter of 4 to 10 that sets the core's size. The plan named 8;
+the core is built with 10, the largest accepted value, because the first
+synthesis came out at half the planned size (design review R3-1).
 
 Normalizer
 ==========
@@ -178,14 +185,17 @@ slice gives the flag code 8000h. A valid slice gives the 16-bit signed fraction
 
    P_s = \operatorname{sign}(\Delta_s) \left\lfloor \frac{|\Delta_s| \, 2^{15}}{\Sigma_s} \right\rfloor
 
-saturated to ±7FFFh when |Δ| ≥ Σ. A valid result is never 8000h, so the code
-is free to mark flagged slices all the way to the output.
+saturated to ±7FFFh when the magnitude of Δ reaches Σ. A valid result is never
+8000h, so the code is free to mark flagged slices all the way to the output.
 
 Each of the two dividers takes one slice per cycle and produces one quotient
-bit per stage: a first stage detects saturation and takes magnitudes, fifteen
-stages produce the fraction bits, and a last stage applies the sign. One bit
-per stage keeps every stage near one 18-bit add-subtract, well inside the
-7.7 ns budget; two bits per stage would need about 7.1 ns of cells alone.
+bit per stage, over 17 stages: the first registers the inputs, the second takes
+magnitudes and detects saturation, fourteen non-restoring stages each add or
+subtract the divisor according to the sign of the remainder, and the last
+produces the final bit and selects between the quotient and its negation,
+which is built in registers a stage behind the quotient. Every stage therefore
+holds one 17-bit adder and no carry chain after it, well inside the 7.7 ns
+budget; two bits per stage would need about 7.1 ns of cells alone.
 
 Orbit unit
 ==========
@@ -319,6 +329,9 @@ data word on ``out_data``. The limit is 40 core cycles.
      - 33
    * - margin for FIFO occupancy and clock phase
      - 7
+
+The workload run measures a worst latency of 32.0 core cycles and 16.0 core
+cycles per window (sign-off run r07, on the RTL and both netlists).
 
 The testbench measures the latency of every window and the core cycles per
 window over a sustained run of back-to-back windows with readback running.
