@@ -177,6 +177,30 @@ clean-flow:
 	rm -rf $(FLOW)/1_* $(FLOW)/2_* $(FLOW)/3_* $(FLOW)/4_* $(FLOW)/5_* $(FLOW)/6_* $(FLOW)/final.* $(FLOW)/logs \
 	  $(FLOW)/reports $(FLOW)/views
 
+# Hand-off views of the routed block
+# Each timing model is written in a session of its own, one corner loaded.
+HANDOFF := build/handoff
+.PHONY: views
+views: $(HANDOFF)/htp_core.lef
+
+$(FLOW)/views_out/htp_core_ss_100C_1v60.lib $(FLOW)/views_out/htp_core.lef: $(FLOW)/6_final.odb flow/views.tcl
+	VIEW_CORNER=slow $(PNR) -exit flow/views.tcl > $(FLOW)/logs/views_slow.log 2>&1 || { tail -n 20 $(FLOW)/logs/views_slow.log; exit 1; }
+
+$(FLOW)/views_out/htp_core_ff_n40C_1v95.lib: $(FLOW)/6_final.odb flow/views.tcl
+	VIEW_CORNER=fast $(PNR) -exit flow/views.tcl > $(FLOW)/logs/views_fast.log 2>&1 || { tail -n 20 $(FLOW)/logs/views_fast.log; exit 1; }
+
+$(HANDOFF)/htp_core.lef: $(FLOW)/views_out/htp_core.lef $(FLOW)/views_out/htp_core_ss_100C_1v60.lib \
+    $(FLOW)/views_out/htp_core_ff_n40C_1v95.lib $(FLOW)/final.gds $(FLOW)/final.v
+	mkdir -p $(HANDOFF)
+	cp $(FLOW)/views_out/htp_core.lef $(FLOW)/views_out/htp_core_ss_100C_1v60.lib $(FLOW)/views_out/htp_core_ff_n40C_1v95.lib $(HANDOFF)/
+	cp $(FLOW)/final.gds $(HANDOFF)/htp_core.gds
+	cp $(FLOW)/final.v $(HANDOFF)/htp_core.v
+	cp $(FLOW)/6_final.max.spef $(HANDOFF)/htp_core.max.spef
+	cp $(FLOW)/6_final.min.spef $(HANDOFF)/htp_core.min.spef
+	cp constraints/func.sdc $(HANDOFF)/htp_core.func.sdc
+	cp constraints/shift.sdc $(HANDOFF)/htp_core.shift.sdc
+	ls -l $(HANDOFF)
+
 include checks.mk
 
 # Clock arrival at the port interfaces' registers and at the SRAM clock pins, at both corners

@@ -1,0 +1,85 @@
+=======================================
+Helmsdale-HTP core: integration notes
+=======================================
+
+``htp_core`` is delivered as one hardened sky130hd block. This page says what
+the chip team gets and what it must provide. Port functions, word formats and
+the register map are in the interface document; the floorplan and clocking
+are derived in the specification.
+
+Views
+=====
+
+``make views`` writes the hand-off set to ``build/handoff/`` from the routed
+layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``htp_core.gds``
+     - layout, SRAM macros included, pins on the drawing and pin layers
+   * - ``htp_core.lef``
+     - abstract: outline, pins, obstructions on met1 to met4 and the met5 grid
+   * - ``htp_core_ss_100C_1v60.lib``, ``htp_core_ff_n40C_1v95.lib``
+     - timing models for setup (slow) and hold (fast), each written with only
+       its own corner loaded
+   * - ``htp_core.v``
+     - routed netlist
+   * - ``htp_core.max.spef``, ``htp_core.min.spef``
+     - parasitics with the kit's maximum and minimum extraction rules
+   * - ``htp_core.func.sdc``, ``htp_core.shift.sdc``
+     - the block's constraints in functional and shift mode
+
+The timing models are written from the functional constraints without the
+ports' driving cells. The model generator leaves out path exceptions given
+with ``-through`` or ``-to``, so the models can be tighter than the block on
+the crossing paths; the block's own sign-off times those paths. Arcs through
+the SRAMs rest on the macros' typical-only view with 10% derate.
+
+Floorplan and pins
+==================
+
+The block is 2,617.4 x 2,015.5 um. Its north-west corner, 360 x 360 um, is kept
+free of cells, routing and power on every layer for the sampling PLL.
+``in_valid`` and ``in_data`` enter on the west edge below that corner,
+``core_clk`` on the north edge just east of it, ``link_clk``, ``link_rst_n``
+and the outputs on the east edge near the south-east corner, and the control
+and scan ports on the south edge. Signals use met1 to met4; nothing of the
+chip may route over the block below met5.
+
+Power
+=====
+
+VPWR and VGND are met5 straps that run east-west across the block, with pins
+at both ends on the west and east edges, where the chip's ring should abut.
+The block's static drop on the workload is 0.27% (run r07), inside the 1.5%
+share that the block takes of the 3% limit; the chip's grid up to the ring
+keeps the other 1.5%. Power on the sustained workload is about 215 mW at the
+typical corner, 126 mW of it in the twelve SRAMs.
+
+Clocks and resets
+=================
+
+``core_clk`` (100 MHz) and ``link_clk`` (125 MHz) are asynchronous, and the
+block synchronizes everything that crosses. Each clock's tree is built inside
+the block; its insertion delay at the slow corner is about 7.0 ns on
+``core_clk`` and 2.0 ns on ``link_clk`` to the port registers. Input budgets
+are 5.0 ns on the samples and 4.0 ns on ``rst_n``, ``turn_marker`` and
+``freeze``, output data is valid 3.5 ns before the next ``link_clk`` edge,
+and every port expects a driver like ``sky130_fd_sc_hd__buf_2`` and a 10 fF
+load.
+
+``rst_n`` is synchronous to ``core_clk`` and must be low for at least four
+core cycles; ``link_rst_n`` is asynchronous and must be low for at least four
+link cycles. Either may be released first.
+
+Test
+====
+
+Scan runs at 20 MHz on both clocks with ``scan_en`` and ``test_mode`` at 1 and
+both resets held inactive. There are eight chains of 1,293 or 1,294 flops,
+from ``scan_in[i]`` to ``scan_out[i]``; chain 7 passes from ``core_clk`` to
+``link_clk`` through a lockup latch. In functional mode ``scan_en`` and
+``test_mode`` must be 0.
