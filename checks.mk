@@ -9,7 +9,7 @@ SIGNOFF_FAST := lock,design,bench,mutants,coverage
 # size through detailed routing and GDS, and the project's own checks, each with its failing case
 ci: signoff-fast gds picture check-floorplan check-floorplan-fails signoff-early \
     check-layout check-layout-fails port-clocks port-clocks-fails check-equivalence check-equivalence-fails \
-    check-scan check-scan-fails check-xprop check-xprop-fails
+    check-scan check-scan-fails check-xprop check-xprop-fails check-bench-pace check-bench-pace-fails
 
 signoff-fast:
 	$(SIGNOFF) --only $(SIGNOFF_FAST)
@@ -54,6 +54,35 @@ check-xprop-fails:
 	  --edit rtl/htp_packet.v:tests/cases/out_valid_no_reset.sed > $(DV)/xprop_out_valid/result.txt 2>&1; then \
 	  cat $(DV)/xprop_out_valid/result.txt; echo "the reset check passed with out_valid unreset"; exit 1; fi
 	@grep "out_valid is x" $(DV)/xprop_out_valid/result.txt | head -n 2
+
+# Readback pace: the freeze run of the bench, whose long stream on an idle link is held to the exact
+# pace, on the RTL and on copies of the packet unit that write readback entries whatever the FIFO's
+# count, or only while it holds one entry. Each bad case must fail on its own check.
+BENCH_FILES = $(RTL_FILES) tb/cells.v tb/sram_model.v model/htp_model.sv tb/htp_tb.sv
+PACE_BAD_CASES := readback_pace_unlimited:earliest readback_pace_slow:idle
+
+.PHONY: check-bench-pace check-bench-pace-fails
+
+check-bench-pace:
+	@mkdir -p $(DV)/pace
+	@printf '%s\n' $(BENCH_FILES) > $(DV)/pace/files.f
+	$(SIM) +incdir+rtl +incdir+model --timescale 1ns/1ps -f $(DV)/pace/files.f --top htp_tb \
+	  +test=freeze +period_ns=10 > $(DV)/pace/sim.log 2>&1 || { tail -n 20 $(DV)/pace/sim.log; exit 1; }
+	@grep "^BENCH" $(DV)/pace/sim.log
+	@test "$$(grep "^BENCH" $(DV)/pace/sim.log)" = "BENCH PASS"
+
+check-bench-pace-fails:
+	@for item in $(PACE_BAD_CASES); do \
+	  name=$${item%%:*}; check=$${item#*:}; work=$(DV)/pace_$$name; mkdir -p $$work; \
+	  sed -f tests/cases/$$name.sed rtl/htp_packet.v > $$work/htp_packet.v; \
+	  if cmp -s rtl/htp_packet.v $$work/htp_packet.v; then echo "$$name changed nothing"; exit 1; fi; \
+	  printf '%s\n' $(BENCH_FILES) | sed "s#^rtl/htp_packet.v\$$#$$work/htp_packet.v#" > $$work/files.f; \
+	  $(SIM) +incdir+rtl +incdir+model --timescale 1ns/1ps -f $$work/files.f --top htp_tb \
+	    +test=freeze +period_ns=10 > $$work/sim.log 2>&1; \
+	  if ! grep -q "^BENCH FAIL" $$work/sim.log || ! grep -q "^ERROR.*readback pace.*$$check" $$work/sim.log; then \
+	    tail -n 5 $$work/sim.log; echo "the pace check ($$check) did not fail with $$name"; exit 1; fi; \
+	  echo "$$name:"; grep "^ERROR.*readback pace.*$$check" $$work/sim.log | head -n 2; \
+	done
 
 # Sign-off: the layout from the RTL to GDS, the project's own checks, then one whole run of the
 # sign-off command (about half an hour), outside CI

@@ -333,6 +333,24 @@ or started again is sent as a status word, so the data words of one record
 always come from one window. Readback and status words fill link slots that
 window words leave free, so a stream never delays a window.
 
+The output FIFO sets the pace of readback and status words. Words cross to the
+link clock in entries of one or two words: a header with D0, two data words,
+D15 alone or with one readback or status word, or one readback or status word
+alone. The core side writes an entry of the last kind only while it sees at
+most two entries unread. It sees an entry as read at the second ``core_clk``
+edge after the ``link_clk`` edge that sends the entry's first word, and a word
+written at a ``core_clk`` edge is sent at the third ``link_clk`` edge after it
+at the earliest. A readback or status word alone in its entry is therefore
+sent no earlier than the third ``link_clk`` edge after the third ``core_clk``
+edge after the first word of the entry three places before it was sent. On an
+idle link, from a stream's fourth word on and while the turn buffer has words
+ready (as it has for a frozen record), each word is written at that third
+``core_clk`` edge, or one core cycle after the previous word's write if that
+is later, and it is sent at the third ``link_clk`` edge after its write. With
+the clocks at 100 MHz and 125 MHz a stream on an idle link sends eight words
+in every 120 ns, two words every three core cycles. In silicon a synchronizer
+can take one edge more, which only slows the pace.
+
 Where requests meet
 ===================
 

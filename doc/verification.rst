@@ -8,8 +8,10 @@ model (``model/htp_model.sv``), both written from those documents and not from
 the RTL. The bench drives the ports only, predicts every output word with the
 model, and checks window words in order and readback words in request order.
 Every run also checks the latency limit on every window, that ``out_valid``
-is low while ``link_rst_n`` is low, and the SRAM wrapper's assertion that a
-macro's two ports never meet on one address.
+is low while ``link_rst_n`` is low, that no readback or status word alone in
+its FIFO entry is sent earlier than the pace rule of the interface document's
+Readback section allows, and the SRAM wrapper's assertion that a macro's two
+ports never meet on one address.
 
 Bench runs
 ==========
@@ -37,7 +39,8 @@ Bench runs
    * - ``freeze``
      - 76 turns of five slots with cut and missing tracked windows, freeze, a
        pedestal write, all 4,096 record words, a wrapping stream, a count
-       above 4,096, a replaced stream
+       above 4,096 on an idle link, whose words must leave at exactly the
+       stated readback pace, a replaced stream
    * - ``malformed``
      - windows cut by a gap, a configuration beat and a new start after 1 to
        15 beats, a cut window followed at once by the same slot, stray beats
@@ -67,26 +70,34 @@ All twelve runs pass with seeds 1 to 10. The workload run measures a worst
 window latency of 31.8 core cycles against the limit of 40 and 16.0 core cycles
 per window. Sign-off's groups that need only the sources pass: design, bench,
 coverage (90% of lines and branches reached) and mutants (29 of 30 mutants over
-all modules and 19 of 20 in control logic caught).
+all modules and 20 of 20 in control logic caught).
 
-Two mutants survive. Mutant 20 sets the reset value of the turn buffer's
-``record_first`` to 1. That register is loaded at every stream start before a
-stream can issue a word, and it is read only while a stream issues, so the
-reset value never reaches an output: no test can catch it, and the sign-off's
-proof of that did not finish within its time. Mutant 108 lets a readback entry
-be written into the FIFO whatever the write side's count. The turn buffer
-supplies at most one word per core cycle, less than the link drains, so the
-FIFO never fills and window latency is the same with the mutant; only the pace
-of a stream on an idle link changes (300 words in 2,992 ns instead of
-4,488 ns), and the interface document states no pace. It stays as a known
-weakness of the bench.
+One mutant survives. Mutant 20 sets the reset value of the turn buffer's
+``record_first`` to 1. That register is loaded at every stream start before
+the stream can issue a word, and its value matters only while a stream issues,
+so the reset value never reaches an output and no test at the ports can catch
+it. A bench assertion that the register is loaded before it is read would hold
+for the mutant as well, and the bench reaches only the ports, as the sign-off
+requires. The sign-off's proof that the mutant changes no output did not
+finish within its time, so it stays listed as a survivor.
+
+Mutant 108 lets a readback entry be written into the FIFO whatever the write
+side's count. Window latency is the same with it, but a stream on an idle link
+then sends one word per core cycle instead of two per three (300 words in
+2,992 ns instead of 4,488 ns). The bench's readback pace check, which holds
+every readback or status word alone in its FIFO entry to the pace rule of the
+interface document's Readback section, catches it in seven of the twelve runs.
+The ``freeze`` run also holds its long stream on an idle link to the exact
+pace, so a slower pace fails as well.
 
 Known limits of the bench: the model predicts a whole record's words at once,
 so a word whose record changes after the prediction is also accepted as a
 status word (a separate check requires one record's data words to come from
 one window); the words dropped across a link reset are checked against a bound,
-not an exact count; STATUS.dropped saturating at FFFFh and TAPS values other
-than the one built are not run.
+not an exact count; the pace check skips a readback word sent in the link
+cycle after D15, which may share D15's entry, and holds only the ``freeze``
+run's idle-link stream to the exact pace; STATUS.dropped saturating at FFFFh
+and TAPS values other than the one built are not run.
 
 The project's own checks
 ========================
@@ -101,6 +112,10 @@ The project's own checks
      - shift a random and a 0011 pattern through all eight chains of the
        routed netlist, with the clocks in phase and with ``link_clk`` late
      - reset bypass cut; lockup latch on the wrong phase
+   * - ``make check-bench-pace``
+     - the ``freeze`` run in the simulator, with its readback pace checks
+     - readback entries written whatever the FIFO's count; written only
+       while the FIFO holds at most one entry
    * - ``make check-xprop``
      - the RTL and the synthesized netlist from unknown values: ``out_valid``
        and every register read known after reset
