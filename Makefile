@@ -18,7 +18,7 @@ SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 VIEWS := $(FLOW)/views/$(SRAM).lef $(FLOW)/views/$(SRAM)_TT_1p8V_25C.lib
 
-.PHONY: floorplan pdn place picture cts route eco final gds check-floorplan check-floorplan-fails check-layout \
+.PHONY: floorplan pdn place picture cts route eco final gds check-floorplan check-floorplan-fails check-capture-fails check-layout \
   check-layout-fails clean-flow FORCE
 
 floorplan: $(FLOW)/2_pdn.odb
@@ -53,12 +53,12 @@ endef
 
 FLOORPLAN_INPUTS := rtl/htp_config.vh flow/settings.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl $(NETLIST) $(VIEWS)
 PDN_INPUTS := flow/settings.tcl flow/pdn.tcl $(FLOW)/1_floorplan.odb
-PLACE_INPUTS := flow/settings.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $(SDC) $(VIEWS) $(FLOW)/2_pdn.odb
+PLACE_INPUTS := flow/settings.tcl flow/layer_rc.tcl flow/place.tcl flow/regions.tcl flow/spares.tcl flow/scan_stitch.tcl $(SDC) $(VIEWS) $(FLOW)/2_pdn.odb
 MODE_SDCS := constraints/func.sdc constraints/shift.sdc
-CTS_INPUTS := flow/settings.tcl flow/cts.tcl $(MODE_SDCS) $(VIEWS) $(FLOW)/3_place.odb
-ROUTE_INPUTS := flow/settings.tcl flow/route.tcl $(MODE_SDCS) $(VIEWS) $(FLOW)/4_cts.odb
-ECO_INPUTS := flow/settings.tcl flow/eco.tcl $(MODE_SDCS) $(VIEWS) $(FLOW)/5_route.odb
-FINAL_INPUTS := flow/settings.tcl flow/finish.tcl $(MODE_SDCS) $(VIEWS) $(FLOW)/5_eco.odb
+CTS_INPUTS := flow/settings.tcl flow/layer_rc.tcl flow/cts.tcl $(MODE_SDCS) $(VIEWS) $(FLOW)/3_place.odb
+ROUTE_INPUTS := flow/settings.tcl flow/layer_rc.tcl flow/route.tcl $(MODE_SDCS) $(VIEWS) $(FLOW)/4_cts.odb
+ECO_INPUTS := flow/settings.tcl flow/layer_rc.tcl flow/eco.tcl $(MODE_SDCS) $(VIEWS) $(FLOW)/5_route.odb
+FINAL_INPUTS := flow/settings.tcl flow/layer_rc.tcl flow/finish.tcl $(MODE_SDCS) $(VIEWS) $(FLOW)/5_eco.odb
 GDS_INPUTS := flow/gds.py $(FLOW)/final.def $(VIEWS)
 
 $(FLOW)/1_floorplan.sum: $(FLOORPLAN_INPUTS) FORCE
@@ -147,6 +147,17 @@ check-floorplan-fails:
 	@grep "FAIL macros" $(FLOW)/check_floorplan_turned.txt
 	$(PYTHON) scripts/check_floorplan.py --def tests/cases/macro_field.def --only macros
 
+# The capture check must fail on the placed design with one capture flop moved
+# to the south-west corner of the core
+check-capture-fails: $(FLOW)/3_place.odb
+	@sed -E '/^ *- u_orbit\.u_ram3\.read_capture\\\[5\\\]/ s/\( [0-9]+ [0-9]+ \)/( 5520 5440 )/' \
+	  $(FLOW)/3_place.def > $(FLOW)/capture_moved.def
+	@if cmp -s $(FLOW)/capture_moved.def $(FLOW)/3_place.def; then echo "the bad case moved no flop"; exit 1; fi
+	@if $(PYTHON) scripts/check_floorplan.py --def $(FLOW)/capture_moved.def --only capture \
+	  > $(FLOW)/check_capture_moved.txt 2>&1; then \
+	  cat $(FLOW)/check_capture_moved.txt; echo "check_floorplan passed a capture flop far from its macro"; exit 1; fi
+	@grep "FAIL capture" $(FLOW)/check_capture_moved.txt
+
 # Final layout and its reports against the CI's rules, less what signoff/pending lists
 LAYOUT_LEFS := --lef $(PLATFORM)/lef/sky130_fd_sc_hd.tlef --lef $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
 check-layout: $(FLOW)/6_final.odb
@@ -223,3 +234,4 @@ port-clocks-fails: $(FLOW)/6_final.odb
 	  $(PNR) -exit flow/port_clocks.tcl > $(PORT_CLOCKS_BAD)/check.log 2>&1; then \
 	  cat $(PORT_CLOCKS_BAD)/port_clocks_slow.txt; echo "port clocks passed an SRAM clock on the root net"; exit 1; fi
 	@grep "u_turn.u_ram2.u_sram/clk1 .* FAIL" $(PORT_CLOCKS_BAD)/port_clocks_slow.txt
+

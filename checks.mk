@@ -7,7 +7,7 @@ SIGNOFF_FAST := lock,design,bench,mutants,coverage
 
 # What CI runs on every landing: the sign-off groups that need only the sources, the layout at full
 # size through detailed routing and GDS, and the project's own checks, each with its failing case
-ci: signoff-fast gds picture check-floorplan check-floorplan-fails signoff-early \
+ci: signoff-fast gds picture check-floorplan check-floorplan-fails check-capture-fails signoff-early \
     check-layout check-layout-fails port-clocks port-clocks-fails check-equivalence check-equivalence-fails \
     check-scan check-scan-fails check-xprop check-xprop-fails check-bench-pace check-bench-pace-fails
 

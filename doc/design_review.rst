@@ -6,7 +6,9 @@ The plan was reviewed before design work by reviewers who had no part in it
 and worked from the requirements and the plan alone. Each finding below came
 with a failing case, and the plan was changed before the RTL was written. A
 second reading of the plan, done the same way, added the findings numbered
-R2-1 to R2-6. The last column names the testbench run (``+test=NAME``) or the
+R2-1 to R2-6. The revised floorplan for the 55% outline was read the same
+way against the requirements, the specification and its scripts, with its
+third placed trial (run r10); those findings are numbered R5-1 to R5-11. The last column names the testbench run (``+test=NAME``) or the
 layout run that covers the case.
 
 .. list-table::
@@ -246,12 +248,10 @@ review of the same kind, which added the findings R3-2 to R3-12.
      - The narrower strip holds the equalizer, dividers and framer at an
        estimated 58 to 61% of its rows before repair, near the routable limit
      - high
-     - none in the outline: the floorplan check now reports the strip's own
-       figure, 66.7% of its rows placed in r07 (cells, repair buffers and
-       taps), above the whole core's 46%; the strip routes with no violation
-       and meets timing, so the outline stands, but the margin is thin
-     - runs r05 and r07 route with 0 router violations; strip figure in the
-       floorplan check
+     - the row channels are open to the placer, the column channels narrower
+       (48 and 60 um) and the strip 398.5 um wide, so the strip holds 59.6% of
+       its rows at placement in r11 against 66.7% in r07
+     - run r11; strip figure in the floorplan check
    * - R4-3
      - The timing budget left out the 5% derate on a 4.8 ns clock tree, worth
        0.33 to 0.43 ns on paths whose clocks part near the root
@@ -263,10 +263,10 @@ review of the same kind, which added the findings R3-2 to R3-12.
      - A plain 150 um grid places spare groups in few channels, leaving points
        500 um from a spare, where a metal-only change may need one
      - high
-     - open: groups along each channel's centre line are to be added before
-       revision B1 is built; the floorplan check is to measure the largest
-       distance from a row to a group
-     - not built yet
+     - groups on each channel's centre line, and more beside any row point
+       still out of reach; the floorplan check measures every row point, every
+       5 um, against the 106 um of a 150 um grid
+     - runs r10 and r11 (farthest point 100.5 and 99.0 um); spare-cell map
    * - R4-5
      - The utilization figure, the congestion counts and the scan-flop area
        were quoted on different bases
@@ -281,3 +281,87 @@ review of the same kind, which added the findings R3-2 to R3-12.
      - the block takes 1.5% and the chip's grid the rest; sign-off holds the
        locked 3%, and the run records compare the figure with 1.5%
      - sign-off's drop figure in the run records
+   * - R5-1
+     - The 55% outline leaves too little room: routed cells fill 59.2% of all
+       rows, and r10 put 48.7% in the channels and 65.2% in the strip and south
+       band; it ended with 8,389 gcell edges short at global route and 2,684
+       router violations
+     - high
+     - after three attempts (r08 to r10) the die returns to r07's outline;
+       the die-area goal and the 55% target stay open in the list of open
+       items with r10's figures
+     - runs r10 and r11
+   * - R5-2
+     - The 26 um east channel: 166 nets cross it at the second macro row
+       against 59 met2 and 28 met4 tracks; 35% of r10's router violations lie
+       there
+     - high
+     - east channel back to 40 um
+     - run r11: global route and detailed route
+   * - R5-3
+     - Row channels of 52.66 um open to the placer: 125 to 155 nets run along
+       each beside the orbit column against 126 met1 tracks, shared with the
+       cells' pins, and 50 met3 tracks; 171% at global route where row channel
+       1 meets the strip
+     - high
+     - row channels of 59.56 um on r07's outline
+     - run r11
+   * - R5-4
+     - The 17.8 um gap beside the keep-out: 122 nets cross it and seven port 0
+       address pins of ``u_orbit.u_ram0`` open into it; 385% at its south end.
+       The capture band above ram0 held 53 equalizer flops and 399 other
+       cells, and only 6 of ram0's 32 capture flops
+     - high
+     - gap widened to 44 um; capture flops held in their band by a placement
+       region; the north channel over the orbit column stays closed above it
+     - run r11
+   * - R5-5
+     - The normalizer's dividers spill out of the strip: 0.6% of their
+       65,911 um2 in it, the rest in the north channel, the south band and the
+       row channels, whose wires then cross the channel mouths
+     - medium
+     - the strip widens to 398.5 um and the south band to 93.2 um on r07's
+       outline; no region for the normalizer, which would have filled the
+       narrower strip to 74.8%
+     - run r11 routes with no violation
+   * - R5-6
+     - The half-cycle read path: 233 of 384 read-data paths ran over 200 um,
+       ``u_orbit.u_ram3`` read data bit 2 was captured 1,337 um away; +0.28 ns
+       after the skew budget, zero if the macro is 1.8 times slower at the
+       slow corner than typical
+     - high
+     - each macro's 32 capture flops in a 16 um placement region above its
+       top edge
+     - run r11 (12 regions of 32 flops)
+   * - R5-7
+     - The packet region at 67.9% at placement and 74.0% routed in r10
+     - medium
+     - the south band is 93.2 um tall on r07's outline
+     - run r11 routes with no violation
+   * - R5-8
+     - The clock root at the keep-out corner lies 4,122 um from the farthest
+       registers; insertion was 4.5 to 4.7 ns against a 3.5 ns target
+     - medium
+     - the specification derives the clock targets from the die and the
+       tree's levels
+     - the project's clock check
+   * - R5-9
+     - 24 crossings of a met5 strap and a macro ring got no via (PDN-0110)
+     - low
+     - met5 pitch of 20.7 um, which divides the 476.1 um row pitch, and a
+       6 um offset from the field: no crossing without a via
+     - run r11 power grid
+   * - R5-10
+     - The specification missed port 1's two address pins on the bottom edge
+       and quoted the RTL freeze outline after the outline changed
+     - low
+     - corrected
+     - this specification
+   * - R5-11
+     - Spare groups in channels of 16 to 18 um of rows spread over up to 71 um
+       of height, so one spare gate can lie 142 um from a row point while the
+       check measures to the group's centre
+     - low
+     - open in the check; on r07's outline every channel has at least 28 um
+       of rows between the halos
+     - not covered

@@ -10,6 +10,7 @@ read_liberty $slow_lib
 read_liberty $fast_lib
 read_liberty $sram_lib
 read_def $flow_dir/final.def
+source flow/layer_rc.tcl
 set block [ord::get_db_block]
 set facts [open $flow_dir/reports/final_electrical.txt w]
 

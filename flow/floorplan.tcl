@@ -19,6 +19,8 @@ proc to_dbu {value} {
 }
 
 # Outline
+set die_area [expr {$die_width * $die_height}]
+puts [format "floorplan: die %.2f x %.2f um, %.0f um2 (goal %.0f)" $die_width $die_height $die_area $die_area_goal]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin_x $core_margin_y \
@@ -90,7 +92,9 @@ set x_right [expr {$core_x1 - $east_channel}]
 for {set column [expr {$field_columns - 1}]} {$column >= 0} {incr column -1} {
   set x [expr {$core_x0 + floor(($x_right - $macro_width - $core_x0) / $site_width) * $site_width}]
   set field_x [linsert $field_x 0 $x]
-  set x_right [expr {$x - $column_channel}]
+  if {$column > 0} {
+    set x_right [expr {$x - [lindex $column_channels [expr {$column - 1}]]}]
+  }
 }
 set top [expr {floor(($core_y1 - $north_channel_min - $macro_top_offset) / $macro_top_grid) * $macro_top_grid + $macro_top_offset}]
 set field_y {}
@@ -132,6 +136,29 @@ if {$south_band < $south_band_min} {
   error [format "floorplan: the south band is %.1f um, under the %.0f um that the packet unit needs" $south_band $south_band_min]
 }
 set strip [expr {[lindex $field_x 0] - $macro_halo - $core_x0}]
+
+# The rows beside the keep-out start at the field's west halo where the gap
+# between them is too narrow for taps
+set sliver [expr {[lindex $field_x 0] - $macro_halo - $keepout_size}]
+if {$sliver > 0 && $sliver < 2 * $tap_distance} {
+  set field_west [to_dbu [expr {[lindex $field_x 0] - $macro_halo}]]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $ko_y0 || [$box xMin] >= $field_west} {
+      continue
+    }
+    set spacing [$row getSpacing]
+    set start [expr {[$box xMin] + int(ceil(double($field_west - [$box xMin]) / $spacing)) * $spacing}]
+    set sites [expr {([$box xMax] - $start) / $spacing}]
+    set name [$row getName]
+    set row_site [$row getSite]
+    set orient [$row getOrient]
+    set row_y [$box yMin]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $row_site $start $row_y $orient HORIZONTAL $sites $spacing
+  }
+  puts [format "floorplan: rows beside the keep-out start at the field, %.2f um east of it" $sliver]
+}
 puts [format "floorplan: datapath strip %.1f um wide, south band %.1f um tall, north channel %.2f um, row channels %.2f um" \
   $strip $south_band [expr {$core_y1 - $top}] [expr {$row_pitch - $macro_height}]]
 
@@ -171,7 +198,7 @@ proc channel_blockage {x0 y0 x1 y1} {
 
 set field_x0 [expr {[lindex $field_x 0] - $macro_halo}]
 set field_x1 $core_x1
-for {set row 0} {$row < $field_rows} {incr row} {
+for {set row 0} {$row < $field_rows && !$row_channels_open} {incr row} {
   set macro_top [expr {[lindex $field_y $row] + $macro_height}]
   if {$row == 0} {
     set channel_top $core_y1
@@ -179,6 +206,10 @@ for {set row 0} {$row < $field_rows} {incr row} {
     set channel_top [expr {[lindex $field_y [expr {$row - 1}]] - $macro_halo}]
   }
   channel_blockage $field_x0 [expr {$macro_top + $macro_halo + $port1_band}] $field_x1 $channel_top
+}
+if {$row_channels_open && $north_channel_closed_columns > 0} {
+  set north_x1 [expr {[lindex $field_x $north_channel_closed_columns] - $macro_halo}]
+  channel_blockage $field_x0 [expr {[lindex $field_y 0] + $macro_height + $macro_halo + $port1_band}] $north_x1 $core_y1
 }
 for {set column 0} {$column < $field_columns} {incr column} {
   set x0 [expr {[lindex $field_x $column] + $macro_width + $macro_halo}]

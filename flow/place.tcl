@@ -10,7 +10,7 @@ read_liberty $slow_lib
 read_liberty $sram_lib
 read_db $flow_dir/2_pdn.odb
 read_sdc $sdc_file
-source $platform_dir/setRC.tcl
+source flow/layer_rc.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
 set_placement_padding -masters $spare_tie -left 1 -right 1
@@ -27,6 +27,7 @@ insert_port_buffers $block
 protect_port_buffers $block {scan_in|scan_out}
 
 # Global placement
+source flow/regions.tcl
 global_placement -timing_driven -routability_driven -density $place_density
 
 # Spares, then the scan chains by location, spare flops included

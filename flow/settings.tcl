@@ -37,20 +37,21 @@ set sram_lef $flow_dir/views/$sram_master.lef
 set sram_lib $flow_dir/views/${sram_master}_TT_1p8V_25C.lib
 
 # Outline
-# The core is sized for the cell area at the target utilization of the area free
-# of macros, halos and keep-out: 12 x (703.1 x 436.54) = 3.68 mm2 of macros with
-# halos and 0.13 mm2 of keep-out come on top, at 1.3:1.  The plan's 1.0 mm2 of
-# cells gave 1.82 mm2 free and a 2,709 x 2,084 um core.  Synthesis with TAPS at
-# its largest value of 10 measured 0.52 mm2 with scan flops, which at 55% wants
-# only 2,488 x 1,914 um: less than the SRAM field and the keep-out beside it
-# need.  The core is then the smallest 1.3:1 one that holds the field over a
-# south band of 60 um (22 rows) for the packet unit and the south pins, and
-# utilization stays under the target.
-set cell_area_plan 0.52e6
+# At 55% of the area free of macros, halos and keep-out, the cell area of the
+# routed layout of run r07 (672,282 um2, without taps, fill or decap)
+# needs a core of 5,035,106 um2 at 1.3:1, and a die within 5,085,000 um2.
+# Three floorplans at that outline (runs r08 to r10) left the router with
+# thousands of violations, so the die stays at the outline of run r07, the
+# smallest that has routed: the core that holds the SRAM field with 60 um
+# channels above a 60 um south band.
+set cell_area_plan 0.672282e6
 set utilization_target 0.55
 set aspect_ratio 1.3
 set core_margin_x 5.52
 set core_margin_y 5.44
+set core_width 2606.36
+set core_height 2004.64
+set die_area_goal 5085000.0
 set south_band_min 60.0
 
 # The floorplan check fails above this utilization.  Taps are counted already,
@@ -67,14 +68,28 @@ set macro_height 416.54
 set macro_halo 10.0
 set field_columns 3
 set field_rows 4
-# Port 1 pins on the right edge of one column face port 0 pins on the left edge
-# of the next.  With 40 um column channels the global route left 3,064 gcells
-# congested, most of them in these channels, and one net took an 8.4 mm detour
-# that broke the slew limit; 60 um left 822 and no slew or load violation.
-set column_channel 60.0
-set row_channel_min 60.0
-set north_channel_min 60.0
+# Column channels, west to east, from macro edge to macro edge.  Between the
+# orbit column and the first turn buffer column only the orbit's read address
+# (right edge) meets the turn buffer's write address and controls (left edge),
+# 16 pins a macro; between the two turn buffer columns the read data of all
+# eight macros also meets on its way to the readback multiplexer, which in r07
+# held the only congested stretch of the field, so that channel keeps its 60
+# um.  What the narrower channels give up widens the strip and the gap between
+# the keep-out and the field: every wire between the strip and the north
+# channel passes that gap, which overflowed at 7.6 and 17.8 um (r08 to r10).
+# Row channels are open to the placer, and their mouths at the strip carry the
+# wires of the logic in them, which overflowed at 52.66 um (r10).  The east
+# channel carries the east column's port 1 address and select and the wires
+# that run past the macros to the packet unit: 166 nets crossed it at the
+# second row, against 87 met2 and met4 tracks at 26 um (r10).
+set column_channels {48.0 60.0}
+set row_channel_min 59.0
+set north_channel_min 52.0
 set east_channel 40.0
+# The north channel over the orbit column keeps only the band along the macro
+# tops that port 1's capture flops need; the datapath that the placer put there
+# reached the strip only through the gap beside the keep-out.
+set north_channel_closed_columns 1
 set column_patterns {
   {^u_orbit\\?[/.]u_ram([0-3])\\?[/.]}
   {^u_turn\\?[/.]u_ram([0-3])\\?[/.]}
@@ -83,20 +98,15 @@ set column_patterns {
 
 # Macro tops sit 0.8 um above a multiple of 6.9 um, where the router was seen to
 # reach their top-edge pins; the row pitch is the smallest multiple of 6.9 um that
-# leaves the row channel, so the row channels come out at 66.46 um.
+# leaves the row channel, so the row channels come out at 59.56 um.
 set macro_top_grid 6.9
 set macro_top_offset 0.8
 
-# Core size, from the cell area or the field, whichever is taller
+# Row pitch and blocked area
 set row_pitch [expr {ceil(($macro_height + $row_channel_min) / $macro_top_grid) * $macro_top_grid}]
 set macro_halo_area [expr {($macro_width + 2 * $macro_halo) * ($macro_height + 2 * $macro_halo)}]
 set blocked_area [expr {$field_columns * $field_rows * $macro_halo_area + $keepout_size * $keepout_size}]
 set core_area_plan [expr {$cell_area_plan / $utilization_target + $blocked_area}]
-set field_height [expr {$north_channel_min + $macro_top_grid + ($field_rows - 1) * $row_pitch + $macro_height \
-  + $macro_halo + $south_band_min}]
-set core_height [expr {max(sqrt($core_area_plan / $aspect_ratio), $field_height)}]
-set core_height [expr {ceil($core_height / 2.72) * 2.72}]
-set core_width [expr {ceil($core_height * $aspect_ratio / 0.46) * 0.46}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 
@@ -108,6 +118,10 @@ set die_height [expr {$core_height + 2 * $core_margin_y}]
 # free for their wires.
 set port1_band 16.0
 set port1_reach 20.0
+# Row channels hold the read capture flops and the write buses of the macros
+# on both sides, and the orbit and turn buffer logic that serves them, so they
+# stay open to the placer.
+set row_channels_open 1
 
 # Pins
 set pin_hor_layer met3
@@ -127,16 +141,18 @@ set rail_width 0.48
 set strap4_width 1.6
 set strap4_pitch 27.6
 set strap4_offset 13.8
-# The met5 pitch divides the SRAM row pitch (483.0 = 14 x 34.5), so every macro
-# is crossed at the same heights.  The offset from the field's bottom edge keeps
+# The met5 pitch divides the SRAM row pitch (476.1 = 23 x 20.7), so every macro
+# is crossed at the same heights; a pitch that does not divide it left crossings
+# over the halos without vias.  The offset from the field's bottom edge keeps
 # strap edges off the ends of the macro rings and of the met4 straps at the
-# halos, where pdngen leaves partly covered crossings without vias (offsets of
-# 2 to 6 um are clean).  Fed only at the die edges, a 0.83 W trial netlist with
+# halos, where pdngen leaves partly covered crossings without vias (at this
+# pitch 6 um is clean, 2 and 8 um are not).  Fed only at the die edges, a 0.83 W trial netlist with
 # everything packed into the strip and south band dropped 3.6% with 6.4 um met5
-# straps at 69 um; 9.6 um at 34.5 um gave 1.8%.
-set strap5_width 9.6
-set strap5_pitch 34.5
-set strap5_macro_offset 4.0
+# straps at 69 um; 9.6 um at 34.5 um gave 1.8%, and 5.7 um at 20.7 um keep
+# that share of met5.
+set strap5_width 5.7
+set strap5_pitch 20.7
+set strap5_macro_offset 6.0
 
 # Static IR drop at the slow corner's supply, fed at the met5 block pins
 set supply_voltage 1.60
@@ -149,6 +165,8 @@ set tap_distance 14
 
 # Placement
 set place_density 0.65
+set region_lane 24.0
+set placement_regions [setting_from_env PLACE_REGIONS 1]
 set scan_flow [setting_from_env SCAN_FLOW 1]
 
 # Port buffers

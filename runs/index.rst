@@ -92,6 +92,36 @@ of macros, halos and keep-out.
      - 0 (router), 0 (DRC deck)
      - 51,604 / 70,416 before fill
      - 46.0%
+   * - `r08 <r08.rst>`_
+     - 55% outline, open channels
+     - detailed route, stopped
+     - −2.964 / −0.517 (placement); −0.701 (global route)
+     - −33.86 (placement)
+     - −0.691 (ff, global route)
+     - 24,211 to 28,996 gcell edges short
+     - 53,587 (router, iteration 5)
+     - 53,498 / 71,766 placed
+     - 55.3%
+   * - `r09 <r09.rst>`_
+     - as r08, packet region
+     - detailed route, stopped
+     - −2.265 / +1.536 (placement); −0.432 (global route)
+     - −69.54 (placement)
+     - +0.108 (ff, global route)
+     - 15,522 to 17,326 gcell edges short
+     - over 120,000 (router)
+     - 52,562 / 70,830 placed
+     - 54.8%
+   * - `r10 <r10.rst>`_
+     - as r09, 17.8 um gap, north channel closed over the orbit column
+     - detailed route, not routed
+     - −1.687 / +1.947 (placement); +0.157 (global route)
+     - −31.27 (placement)
+     - −0.046 (ff, global route)
+     - 8,389 to 9,065 gcell edges short
+     - 2,684 (router)
+     - 53,131 / 71,100 placed
+     - 55.0%
 
 ``runs/signoff.csv`` holds the main figures of r07, written by the sign-off
 command's ``--record`` option; later whole runs are held within 2% of it.

@@ -13,14 +13,14 @@ import subprocess
 import sys
 from collections import defaultdict
 
-CHECKS = ("settings", "utilization", "keepout", "pins", "macros", "spares", "scan", "layers")
+CHECKS = ("settings", "utilization", "keepout", "pins", "macros", "capture", "spares", "scan", "layers")
 
 SETTINGS = (
     "flow_dir platform_dir tech_lef cell_lef sram_master sram_lef utilization_target utilization_limit "
-    "core_margin_x core_margin_y keepout_size macro_halo field_columns field_rows column_channel "
+    "core_margin_x core_margin_y keepout_size macro_halo field_columns field_rows column_channels "
     "row_channel_min north_channel_min east_channel column_patterns macro_top_grid macro_top_offset "
     "signal_layer_min signal_layer_max clock_layer_min clock_layer_max pin_hor_layer pin_ver_layer "
-    "power_net ground_net spare_pitch spare_fraction spare_flop spare_logic spare_tie tap_master "
+    "port1_band power_net ground_net spare_pitch spare_fraction spare_flop spare_logic spare_tie tap_master "
     "sync_first_stage_pattern scan_chains scan_balance"
 ).split()
 
@@ -305,6 +305,8 @@ class Floorplan:
         self.keepout = (die[0], die[3] - size, die[0] + size, die[3])
         self.sram_master = settings["sram_master"]
         self.halo = round(number(settings, "macro_halo") * self.dbu)
+        row_ys = sorted({row[2] for row in design["rows"]})
+        self.row_height = min((b - a for a, b in zip(row_ys, row_ys[1:])), default=0)
 
     def um(self, value):
         return value / self.dbu
@@ -387,6 +389,37 @@ def check_utilization(report, settings, floorplan):
         if strip_area > 0:
             report.note("utilization", "datapath strip %.1f%% (cells and taps %.0f um2 over %.0f um2 of rows)"
                         % (100 * strip_cells / strip_area, strip_cells, strip_area))
+        for name, region in field_regions(floorplan):
+            area = intersection_area(region, core) / floorplan.dbu ** 2
+            cells = 0.0
+            for cell in floorplan.standard_cells():
+                width, height = floorplan.macros[cell["master"]]["size"]
+                if region[0] <= cell["x"] < region[2] and region[1] <= cell["y"] < region[3]:
+                    cells += width * height
+            if area > 0:
+                report.note("utilization", "%s %.1f%% (cells and taps %.0f um2 over %.0f um2 between the halos)"
+                            % (name, 100 * cells / area, cells, area))
+
+
+def field_regions(floorplan):
+    """The south band and the channels of the SRAM field, between the halos, named west to east and north to south"""
+    srams = floorplan.srams()
+    core = floorplan.core
+    halo = floorplan.halo
+    boxes = [floorplan.box(s) for s in srams]
+    lefts = sorted({b[0] for b in boxes})
+    rights = sorted({b[2] for b in boxes})
+    bottoms = sorted({b[1] for b in boxes}, reverse=True)
+    tops = sorted({b[3] for b in boxes}, reverse=True)
+    field_x0 = lefts[0] - halo
+    regions = [("north channel", (field_x0, tops[0] + halo, core[2], core[3]))]
+    for index in range(len(bottoms) - 1):
+        regions.append(("row channel %d" % (index + 1), (field_x0, tops[index + 1] + halo, core[2], bottoms[index] - halo)))
+    regions.append(("south band", (core[0], core[1], core[2], bottoms[-1] - halo)))
+    for index in range(len(lefts) - 1):
+        regions.append(("column channel %d" % (index + 1), (rights[index] + halo, bottoms[-1] - halo, lefts[index + 1] - halo, tops[0] + halo)))
+    regions.append(("east channel", (rights[-1] + halo, bottoms[-1] - halo, core[2], tops[0] + halo)))
+    return regions
 
 
 def check_keepout(report, settings, floorplan, routing_layers):
@@ -522,10 +555,10 @@ def check_macros(report, settings, floorplan, grid):
 
     um = floorplan.um
     column_gaps = [um(xs[i + 1] - xs[i]) - width for i in range(columns - 1)]
-    target = number(settings, "column_channel")
-    report.result("macros", all(target <= g < target + 1.0 for g in column_gaps),
-                  "column channels %s um (column_channel %.0f um, up to %.0f)"
-                  % (" ".join("%.2f" % g for g in column_gaps), target, target + 1))
+    targets = [float(t) for t in settings["column_channels"].split("\x1f")]
+    report.result("macros", len(targets) == len(column_gaps) and all(t <= g < t + 1.0 for g, t in zip(column_gaps, targets)),
+                  "column channels %s um (column_channels %s um, each up to 1 um wider)"
+                  % (" ".join("%.2f" % g for g in column_gaps), " ".join("%.0f" % t for t in targets)))
     row_gaps = [um(ys[i] - ys[i + 1]) - height for i in range(rows - 1)]
     target = number(settings, "row_channel_min")
     grid_top = number(settings, "macro_top_grid")
@@ -556,13 +589,43 @@ def check_macros(report, settings, floorplan, grid):
                   % ((": " + ", ".join(wrong)) if wrong else ""))
 
 
+def check_capture(report, settings, floorplan):
+    # Each macro's read-capture flops lie in the band above its top edge: their
+    # read data comes after the falling edge and has half a cycle
+    reach = floorplan.halo + round(number(settings, "port1_band") * floorplan.dbu)
+    flops = defaultdict(list)
+    for component in floorplan.design["components"]:
+        match = re.match(r"(.*)[./]read_capture", component["name"].replace("\\", ""))
+        if match:
+            flops[match.group(1)].append(component)
+    far = []
+    counted = 0
+    srams = floorplan.srams()
+    for sram in srams:
+        wrapper = re.sub(r"[./]u_sram$", "", sram["name"].replace("\\", ""))
+        x0, _, x1, top = floorplan.box(sram)
+        if not flops[wrapper]:
+            far.append("%s has no capture flops" % wrapper)
+        for flop in flops[wrapper]:
+            counted += 1
+            dx = max(x0 - flop["x"], 0, flop["x"] - x1)
+            dy = flop["y"] - top
+            if dy < 0:
+                far.append("%s %.1f um below the top edge" % (flop["name"], -dy / floorplan.dbu))
+            elif math.hypot(dx, dy) > reach:
+                far.append("%s %.1f um" % (flop["name"], math.hypot(dx, dy) / floorplan.dbu))
+    report.result("capture", bool(srams) and not far,
+                  "%d read-capture flops of %d SRAMs within %.0f um above their macro's top edge%s"
+                  % (counted, len(srams), reach / floorplan.dbu,
+                     (": " + ", ".join(far[:4]) + (" and %d more" % (len(far) - 4) if len(far) > 4 else "")) if far else ""))
+
+
 def check_spares(report, settings, floorplan):
-    pitch = number(settings, "spare_pitch") * floorplan.dbu
     groups = defaultdict(list)
     for component in floorplan.design["components"]:
-        match = re.match(r"spare_(\d+)_(\d+)_", component["name"])
+        match = re.match(r"(spare_(\d+_\d+|ch\d+))_", component["name"])
         if match:
-            groups[(int(match.group(1)), int(match.group(2)))].append(component)
+            groups[match.group(1)].append(component)
     total = len(floorplan.design["components"])
     spare = sum(len(v) for v in groups.values())
     share = spare / total if total else 0.0
@@ -574,23 +637,50 @@ def check_spares(report, settings, floorplan):
         return
     kinds = [settings["spare_flop"]] + settings["spare_logic"].split("\x1f") + [settings["spare_tie"]]
     incomplete = []
-    far = []
-    for (column, row), members in sorted(groups.items()):
+    centres = []
+    for name, members in sorted(groups.items()):
         masters = defaultdict(int)
         for member in members:
             masters[member["master"]] += 1
         if masters[settings["spare_flop"]] != 2 or any(masters[k] < 1 for k in kinds):
-            incomplete.append("spare_%02d_%02d" % (column, row))
-        cx = sum(m["x"] for m in members) / len(members)
-        cy = sum(m["y"] for m in members) / len(members)
-        gx = floorplan.core[0] + pitch / 2 + column * pitch
-        gy = floorplan.core[1] + pitch / 2 + row * pitch
-        if math.hypot(cx - gx, cy - gy) > 0.2 * pitch:
-            far.append("spare_%02d_%02d %.0f um off" % (column, row, math.hypot(cx - gx, cy - gy) / floorplan.dbu))
+            incomplete.append(name)
+        centres.append((name, sum(m["x"] for m in members) / len(members), sum(m["y"] for m in members) / len(members)))
     report.result("spares", not incomplete, "each group holds two %s and one or more of each logic spare%s"
                   % (settings["spare_flop"], (": incomplete " + " ".join(incomplete[:5])) if incomplete else ""))
-    report.result("spares", not far, "groups within %.0f um of their %.0f um grid points%s"
-                  % (0.2 * pitch / floorplan.dbu, pitch / floorplan.dbu, (": " + ", ".join(far[:5])) if far else ""))
+
+    # Reach: every point of a row clear of the SRAM halos and the keep-out, taken
+    # every 5 um and at both ends, lies within the half diagonal of the pitch of a group
+    pitch = number(settings, "spare_pitch") * floorplan.dbu
+    reach = pitch / math.sqrt(2.0)
+    bins = defaultdict(list)
+    for name, x, y in centres:
+        bins[(int(x // pitch), int(y // pitch))].append((name, x, y))
+    blocked = [floorplan.keepout]
+    blocked += [b["rect"] for b in floorplan.design["blockages"]
+                if b["kind"] == "placement" and not b["soft"] and b["partial"] is None]
+    for sram in floorplan.srams():
+        box = floorplan.box(sram)
+        blocked.append((box[0] - floorplan.halo, box[1] - floorplan.halo, box[2] + floorplan.halo, box[3] + floorplan.halo))
+    step = round(5.0 * floorplan.dbu)
+    worst = (0.0, None)
+    points = 0
+    for _, x0, y0, _, count, site in floorplan.design["rows"]:
+        height = floorplan.row_height
+        y = y0 + height / 2
+        xs = list(range(x0, x0 + count * site, step)) + [x0 + count * site]
+        for x in xs:
+            if any(b[0] < x < b[2] and b[1] < y < b[3] for b in blocked):
+                continue
+            points += 1
+            bx, by = int(x // pitch), int(y // pitch)
+            nearest = min((math.hypot(x - gx, y - gy) for i in (-1, 0, 1) for j in (-1, 0, 1)
+                           for _, gx, gy in bins.get((bx + i, by + j), ())), default=float("inf"))
+            if nearest > worst[0]:
+                worst = (nearest, (x, y))
+    where = "at (%.1f, %.1f)" % (worst[1][0] / floorplan.dbu, worst[1][1] / floorplan.dbu) if worst[1] else ""
+    report.result("spares", points > 0 and worst[0] <= reach,
+                  "every row point within %.1f um of a group, as on a %.0f um grid: farthest %.1f um %s (%d points)"
+                  % (reach / floorplan.dbu, pitch / floorplan.dbu, worst[0] / floorplan.dbu, where, points))
 
 
 # Netlist
@@ -766,6 +856,8 @@ def main():
             check_pins(report, settings, floorplan)
         if "macros" in selected:
             check_macros(report, settings, floorplan, grid)
+        if "capture" in selected:
+            check_capture(report, settings, floorplan)
         if "spares" in selected:
             check_spares(report, settings, floorplan)
         if "scan" in selected:
