@@ -223,7 +223,7 @@ values when the core domain is reset.
      - STATUS
      - R
      - 15:0 dropped words (saturates at FFFFh), 16 recording, 17 frozen, 18
-       freeze pending, 19 reserved (revision B1: framing error)
+       freeze pending, 19 framing error (revision B1; reads 0 in A0)
      - 0
    * - 0x07
      - TURN
@@ -248,6 +248,18 @@ values when the core domain is reset.
 
 The record index is r = track x 1024 + turn x 16 + w, where turn is the turn
 counter modulo 64 and w the word of the window.
+
+In revision B1, STATUS bit 19 (framing error) is set whenever a window is not
+exactly 16 beats long. A cycle without a beat, a configuration beat or a new
+window start before a window's 16th beat sets it, and so does a data beat in
+the cycle right after a window's 16th beat. A data beat after a cycle without
+a beat does not set it. Any configuration write clears the bit, whatever its
+address and data, and a configuration read leaves it as it is. When a configuration write
+cuts a window, the bit is set and cleared by one beat, and setting wins. The
+bit changes at the edge that takes the beat, so a STATUS read returns it with
+its own beat's effect, and a read that cuts a window already shows it set. A
+core reset clears the bit (reset value 0), and a reset in the middle of a
+window does not set it. In A0 bit 19 reads 0.
 
 Output words
 ============
@@ -307,6 +319,18 @@ A slice result is a 16-bit signed fraction of full scale: the slice's position
 (difference over sum) less its average, saturated to ±7FFFh. The code 8000h
 marks a slice whose sum was below the threshold; its average is left as it
 was. A slice that seeds its average gives 0.
+
+In revision B1, a turn whose first window start carries the kick bit
+(``in_data[89]``) writes no average and seeds no slot. The first window start
+of the turn decides, even when that window is then cut, and the kick bit of
+the turn's later windows is ignored. The decision travels with each window, so
+a window belongs to the kick turn exactly when it started in that turn. The
+kick turn's windows are processed, recorded and sent as usual, with results
+against the averages as they stand (0 for a slot not yet seeded), and they
+leave the averages and the seeded slots as they were. The next turn writes
+again from its first window on. After a core reset the first window start is
+that of turn 0 and decides for it. In A0 the kick bit is only echoed in the
+header.
 
 Readback
 ========
@@ -380,6 +404,17 @@ Where requests meet
      - the window belongs to the turn in which it started
    * - turn marker in the same cycle as a window start
      - the window belongs to the new turn and is its first window
+   * - turn marker in the middle of a kick turn's window (revision B1)
+     - that window writes nothing; the next turn's windows write, also while
+       the kick turn's last window is still in the pipeline
+   * - orbit clear in or next to a kick turn (revision B1)
+     - every slot is unseeded after the clear; the kick turn seeds none, so
+       each slot seeds with its first window of the next turn without a kick
+   * - any other configuration beat in a kick turn, a READBACK write
+       included (revision B1)
+     - the turn stays a kick turn
+   * - configuration write that cuts a window (revision B1)
+     - STATUS bit 19 is set: setting wins over the write's clear
    * - two windows of one slot back to back
      - the second reads the averages that the first wrote
    * - a cut window followed at once by the same slot

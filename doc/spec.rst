@@ -236,7 +236,8 @@ never 8000h.
 
 Every word of a window whose verdict bit is set is written back on port 0. A
 single net, ``orbit_we``, enables the port-0 writes of all four macros and,
-with word 0, sets the slot's mask bit. A word is written four cycles after
+with word 0, sets the slot's mask bit. Revision B1 blocks this net for the
+windows of a kick turn (see Revision B1). A word is written four cycles after
 its average was read, so a window for the same slot that follows at once reads
 the updated averages, twelve cycles later. A macro's two ports can be active in
 one cycle, but then on words w and w + 4 of a slot, or on different slots, and
@@ -433,40 +434,80 @@ with the test enable driven by ``scan_en``.
 Floorplan
 =========
 
-The die is a 1.3:1 rectangle. The sampling PLL takes the north-west corner:
-350 x 350 um with a 10 um halo, blocked for cells, routing and power on every
-layer. Signals route on met1 to met4; the power grid uses met1 rails, met4
-vertical straps and met5 horizontal straps.
+The die is a 1.3:1 rectangle of 2,617.4 x 2,015.5 um (5.28 mm2). The sampling
+PLL takes the north-west corner: 350 x 350 um with a 10 um halo, blocked for
+cells, routing and power on every layer. Signals route on met1 to met4. The
+power grid uses met1 rails, met4 vertical straps and met5 horizontal straps.
+
+At 55% utilization of the area free of macros, halos and keep-out, the cell
+area measured on the routed layout of run r07 (672,282 um2 without taps, fill
+and decap) asks for a die of at most 5,085,000 um2, 2,569 x 1,979 um. Three
+floorplans at that outline were placed and routed (runs r08 to r10). Each
+reached 55% at placement, and none routed: the datapath needs more rows beside
+the strip than that outline leaves, so the normalizer spread over the channels
+and the north channel, and the wires between them overflowed the gap beside
+the keep-out, the mouths of the row channels and a 26 um east channel (2,684
+router violations left in r10). The die therefore keeps the outline of r07,
+the smallest that has routed, and the 55% target and the die-area goal stay
+open. The floorplan inside that outline keeps what the three attempts showed.
 
 The twelve macros form a field of three columns by four rows in the north-east,
-unrotated, with 60 um channels between columns, 66.46 um channels between rows,
-a 60 um channel along the north core edge and a 40 um channel along the east
-edge. The edge channels exist because port 1's pins (read data on the top edge,
-address and select on the right edge) need rows beside them for their capture
-flip-flops; without them a read-data wire of over 300 um would exceed the
-macro's 27.6 fF output limit. The row pitch is 483.0 um, the smallest multiple
-of 6.9 um that leaves a 60 um row channel, because macro tops 0.8 um above a
-6.9 um grid line let the router reach their top-edge pins. The column channels
-are 60 um because, at 40 um, one macro's port-1 pins facing the next macro's
-port-0 pins left 2,676 congested gcells after global routing and detours that
-broke the slew limit (run r04); at 60 um 822 remain. The west column holds the
-orbit unit's macros, next to the dividers; the other two hold the turn
-buffer's.
+unrotated. The west column holds the orbit unit's macros, next to the
+normalizer, and the other two hold the turn buffer's. Each macro has port 0
+(read and write) on its left and bottom edges, and port 1 (read) on its top
+edge (read data and clock) and right edge (address and select), with two
+port 1 address pins on the bottom edge as well. The channels are sized from the
+pins that face each other across them and from the congestion maps of runs
+r07 to r10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Width, macro edge to macro edge
+     - What meets in it
+   * - north, above the top row
+     - 56.58 um
+     - port 1 read data of the top row and its capture flops
+   * - between rows
+     - 59.56 um
+     - port 1 read data of the row below, port 0 pins of the row above, the
+       orbit and turn buffer pipeline registers of both rows
+   * - orbit column to first turn buffer column
+     - 48 um
+     - the orbit macros' port 1 address (16 pins a macro) and the turn buffer
+       macros' port 0 address and controls
+   * - between the turn buffer columns
+     - 60 um
+     - as the first, plus the read data of all eight turn buffer macros on
+       its way to the readback multiplexer, the congested stretch of every run
+   * - east, along the core edge
+     - 40 um
+     - port 1 address and select of the east column, and the wires that run
+       past the field to the packet unit (166 nets at the second row in r10)
+
+The row pitch is 476.1 um, the smallest multiple of 6.9 um that leaves a 59 um
+row channel, because macro tops 0.8 um above a 6.9 um grid line let the router
+reach their top-edge pins. Every channel keeps at least 14 um of rows between
+the halos, so that every row gets taps. The rows of the row channels are open
+to the placer, so that each macro's address, write-data and pipeline registers
+sit beside its pins. Each macro's 32 read-capture flops are held in a band of
+16 um above its top edge by a placement region of their own, because read data
+comes after the falling edge and has half a cycle to reach them (in the open
+channels of r10 the placer had put most of them 200 um or more away). The
+column channels keep soft blockages away from the port 1 pins, because the
+wires between the columns need their tracks. The north channel over the orbit
+column keeps a soft blockage above the capture band: logic placed there can
+reach the strip only through the 44 um gap between the keep-out and the field,
+which overflowed in runs r08 to r10.
 
 The datapath takes the strip west of the field, below the keep-out, with the
-framer at the input pins, the equalizer east of it and the dividers facing the
-orbit column. The packet unit sits in the band below the field at the
-south-east corner, next to the output pins.
-
-Utilization is defined over the area free of macros, their 10 um halos and the
-keep-out, with the rows left in the channels counted as free. The plan sized
-the die for 1.0 mm2 of cells at 55%, which gave 2,710 x 2,085 um. Synthesis
-measured far less, 0.47 mm2 of standard cells at the largest TAPS of 10 and
-0.52 mm2 with scan flops, for which 55% would need a core of about
-2,512 x 1,932 um. That core is lower than the field (2,210 x 1,942 um with its
-channels) and narrower than the field with the keep-out beside it. The die is
-therefore the smallest 1.3:1 one that holds the field above a south band of
-about 60 um for the packet unit and the south pins:
+framer at the input pins on the west edge, the equalizer east of it and the
+normalizer against the orbit column. The packet unit takes the band below the
+two turn buffer columns, next to the output pins on the east edge, as a
+placement region, so that its FIFO and output registers stay together and the
+equalizer does not spill into the band. A 24 um lane along the top of the band
+stays outside the region for clock and repair buffers.
 
 .. list-table::
    :header-rows: 1
@@ -474,7 +515,7 @@ about 60 um for the packet unit and the south pins:
    * - Item
      - Size
    * - die
-     - 2,617.4 x 2,015.5 um, 5.28 mm2
+     - 2,617.4 x 2,015.5 um, 5,275,422 um2
    * - core
      - 2,606.4 x 2,004.6 um
    * - 12 macros with halos, 703.1 x 436.5 um each
@@ -484,21 +525,19 @@ about 60 um for the packet unit and the south pins:
    * - free area
      - 1.42 mm2
    * - datapath strip west of the field
-     - 386.5 um wide
+     - 398.5 um wide
+   * - gap between the keep-out and the field's west halo
+     - 44.0 um
    * - south band
-     - 65.6 um tall
-   * - utilization of the free area (runs r05 and r07)
-     - 46%, against the 55% target
+     - 93.2 um tall
 
-The utilization figure counts every placed cell (the synthesized logic, the
-buffers that repair adds, spares and taps: 0.65 mm2 in r05 and r07) over the free
-area, so it is higher than the 37% that the synthesized cells alone would
-give.
-
-The 55% target is missed and listed as open: TAPS is at the top of its range
-and nothing else may be added to reach a size. Sign-off's utilization counts
-the whole core, so the project's own floorplan check measures it by this
-definition.
+Utilization is defined over the area free of macros, their 10 um halos and the
+keep-out, with the rows in the channels counted as free. It counts every
+placed cell (the synthesized logic, the buffers that repair adds, spares and
+taps) over the free area, which gives 47% on this outline. Sign-off's
+utilization counts the whole core, so the project's own floorplan check
+measures it by this definition, and reports the density of the strip, the
+south band and each channel as well.
 
 Power
 -----
@@ -516,13 +555,20 @@ it is 48 mV.
 Spare cells
 -----------
 
-Spare cells are placed after global placement in mixed groups on a 150 um grid
-over the standard-cell area, at least 2% of all instances. Each group holds two
-scan flip-flops clocked from the ungated ``core_clk`` tree and stitched into a
-chain, and three each of NAND, NOR, AND, OR, XOR, multiplexer, AOI, OAI and
-inverter cells with their inputs tied off: 29 cells and a tie cell. A spare
-flop on a gated branch would miss events while its gate is closed, and the
-tree cannot change in a metal-only respin.
+Spare cells are placed after global placement in mixed groups, at least 2% of
+all instances. Each group holds two scan flip-flops clocked from the ungated
+``core_clk`` tree and stitched into a chain, a tie cell, and one each of the
+NAND, NOR, AND, OR, XOR, multiplexer, AOI, OAI and inverter cells with their
+inputs tied low. A spare flop on a gated branch would miss events while its
+gate is closed, and the tree cannot change in a metal-only respin.
+
+Groups cover every placeable row, the channels between the macros included, as
+densely as a 150 um grid would: no point of a row lies farther than 106 um
+(half the grid's diagonal) from a group. Grid points that fall on a macro or
+its halo are replaced by points on the middle lines of the channels, and
+further groups are added beside any row point still out of reach, such as the
+corners next to the keep-out. The floorplan check measures the distance from
+every row point, taken every 5 um, to the nearest group's centre.
 
 Timing budget
 =============
@@ -548,28 +594,50 @@ uncertainty in, must come within 5% of the period before routing starts.
 Revision B1
 ===========
 
-A0 tapes out first. B1 adds two functions with spare cells and metal only; no
+A0 tapes out first. B1 adds two functions with spare cells and metal only. No
 base cell is added, moved, resized or removed, and the clock tree stays as
 built.
 
 1. A turn whose first window carries the kick bit writes no orbit average and
    seeds no slot, which keeps injection oscillations out of the stored orbit.
    The first window start of the turn decides, even if that window is then
-   cut.
-2. A sticky framing-error status bit is set when a window is cut short or a
-   data beat directly follows a window's 16th beat, and is cleared by any
-   configuration write. When a configuration beat cuts a window, setting wins,
-   and a STATUS read in that beat already shows the bit.
+   cut, and the decision travels with the turn's windows. A kick turn's last
+   window therefore writes nothing even when it reaches the orbit unit after
+   the next turn marker, while the next turn's windows write.
+2. A sticky framing-error bit, STATUS bit 19, is set when a window is cut
+   short (by a cycle without a beat, a configuration beat or a new window
+   start) or a data beat directly follows a window's 16th beat, and is cleared
+   by any configuration write. When a configuration write cuts a window,
+   setting wins, and a STATUS read that cuts a window already shows the bit.
+   Its reset value is 0.
 
 A0 prepares both: it registers the header's reserved bits and echoes them in
 the output header, carries the first-window-of-turn flag and the turn with
-every window to the orbit unit, keeps a beat counter and the cut pulse in the
-framer, keeps the single ``orbit_we`` net, and reserves bit 19 of the status
-register. Because the kick decision travels with the windows, a kick turn's
-last windows are still blocked when they reach the orbit unit after the next
-turn marker. B1 builds its two flops (the kick state at the orbit unit and the
-sticky error bit at the packet unit) and about a dozen gates from the spare
-groups, whose two flops each sit on an ungated ``core_clk`` leaf.
+every window to the orbit unit, keeps the framer's window flag, input register
+and beat index, keeps the single ``orbit_we`` net, and reserves bit 19 of the
+status register. The framer's registered cut pulse has no load in A0, so
+synthesis removed it, and B1 forms the cut again from the window flag and the
+input register.
+
+B1 builds its two flops and fifteen gates from the spare groups, whose two
+flops each sit on an ungated ``core_clk`` leaf. The kick flop
+(``u_orbit.kick_turn``) is loaded from the header's kick bit when the first
+beat of a turn's first window is in the orbit unit's first stage, at the same
+edge as ``orbit_we`` for that beat. One AND gate then blocks ``orbit_we``
+ahead of all its functional loads, the macros' port-0 writes and the seeded
+mask alike (design review DR-10). The flag is loaded in order with the
+windows, so a kick turn's last window still finds it set, and the next turn's
+first window loads its own. Only a window's first beat loads it, so a readback
+marker, which travels in the same header field, never does. The flop has no
+reset. After a core reset the first window start is that of turn 0, and it
+loads the flop before the window's first write.
+
+The framing-error flop (``u_packet.framing_error``) takes its set and clear
+from the beat in the framer's input register, one edge before the packet unit
+decodes a read of that beat. A data beat is an error when the previous beat's
+index, one stage on, is 15: that beat was a 16th beat, or a gap took its place
+and set the bit already. One multiplexer on the read value's bit 19 selects
+the flop at address 0x06, where A0 reads 0.
 
 RTL freeze
 ==========
@@ -577,9 +645,11 @@ RTL freeze
 The RTL is frozen at commit b78f9cc (TAPS 10). Synthesis of that RTL measures
 42,902 cells and 0.47 mm2 of standard cells (0.52 mm2 once the flops are scan
 flops), and the routed layout of run r04 holds 670,170 um2 of cells without
-fill, decap and taps. At 55% of the area free of macros, halos and keep-out
-that cell area asks for a core of about 2,512 x 1,932 um, which cannot hold the
-SRAM field, so the outline is frozen at the smallest 1.3:1 die that does:
-2,617.4 x 2,015.5 um, a die area of 5,275,400 um2. From here on an RTL change
+fill, decap and taps, and that of run r07 672,282 um2. The outline was frozen
+at 2,617.4 x 2,015.5 um, a die area of 5,275,400 um2. At 55% of the area free
+of macros, halos and keep-out, r07's cell area asks for a die of at most
+5,085,000 um2, which the specification's limits carry as a goal. The three
+floorplans at that outline did not route (see Floorplan), so the outline
+stays as frozen and the goal is listed as open. From here on an RTL change
 needs a reason from a report, a review or a failing test, and its commit names
 that reason.

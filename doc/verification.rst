@@ -69,8 +69,8 @@ Results
 All twelve runs pass with seeds 1 to 10. The workload run measures a worst
 window latency of 31.8 core cycles against the limit of 40 and 16.0 core cycles
 per window. Sign-off's groups that need only the sources pass: design, bench,
-coverage (90% of lines and branches reached) and mutants (29 of 30 mutants over
-all modules and 20 of 20 in control logic caught).
+coverage (99.3% of lines and 98.9% of branches reached) and mutants (29 of 30
+mutants over all modules and 20 of 20 in control logic caught).
 
 One mutant survives. Mutant 20 sets the reset value of the turn buffer's
 ``record_first`` to 1. That register is loaded at every stream start before
@@ -99,6 +99,71 @@ cycle after D15, which may share D15's entry, and holds only the ``freeze``
 run's idle-link stream to the exact pace; STATUS.dropped saturating at FFFFh
 and TAPS values other than the one built are not run.
 
+Revision B1
+===========
+
+B1's RTL, model and bench are A0's with the patch ``eco/b1.patch``, which
+``make b1-src`` applies to a copy under ``B1_BUILD`` (``build/b1`` by
+default). The model adds the kick flag and the framing-error bit as the
+interface document states them, and predicts every output word as for A0. The
+sign-off takes at most twelve bench runs, so B1's bench takes several tests in
+one run, separated by commas, with a core reset between them. A0's twelve
+tests share nine runs, as ``eco/design_b1.json`` lists them, and three runs
+check B1's functions. The two kick runs also check results without the model:
+two windows of one slot with the same samples must give equal results when
+the first wrote nothing and different ones when it wrote, and a seeding window
+gives 0 in every slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``kick``
+     - a kick turn among normal turns, with averages and seeding unchanged
+       through it and resumed after it; the kick bit on a cut first window
+       (counts, also when a start without it cuts the window after one beat);
+       the kick bit on later windows (ignored) and after a cut first window
+       without it; turn markers in mid-window before and after a kick turn,
+       with the next turn's first window right behind the kick turn's last;
+       orbit clears inside and just ahead of a kick turn; READBACK writes in
+       a kick turn and in a normal turn
+   * - ``kick_after_reset``
+     - a kick turn first after reset, and again after a core reset in
+       mid-window, then two normal turns over eight slots, whose first must
+       seed every slot (design review DR-10)
+   * - ``framing``
+     - STATUS bit 19 after windows cut by a new start, a gap, a gap in place
+       of the 16th beat, a configuration write and a STATUS read, and after a
+       data beat right after a 16th beat; complete windows and stray beats
+       after a gap leave it clear; reads keep it, and writes of THRESHOLD,
+       CONTROL 0 and an unlisted address clear it; a clear right after the
+       setting beat; core reset alone with the bit set and in mid-window,
+       each with a window in the first cycle after it
+
+In ``kick_after_reset`` a slot that the kick turn seeded would give results
+against SRAM words that were never written. The RTL simulation reads them as
+unknown, and gate-level simulation fills the SRAMs at random, so the run fails
+in both.
+
+Sign-off on the patched copy (``signoff/htp_core_b1.toml``, groups lock,
+design, bench, coverage and mutants) passes. All twelve runs pass, A0's tests
+included, with a worst window latency of 32 core cycles and 16.0 core cycles
+per window. Coverage reaches 99.4% of lines (621 of 625) and 98.9% of
+branches (272 of 275), and every line and branch of B1's logic is reached. The
+mutant check catches 29 of 30 over all modules and 20 of 20 in control logic.
+The survivor is again mutant 20, the reset value of ``record_first``, for the
+reason given above. The draw holds no mutant in B1's own logic, so 21 single
+changes to it were also run by hand (where the kick flag is loaded from, at
+which stage and from which bit, the macros' writes gated without the seeded
+mask and the other way round, and the set, clear, reset and read of the
+framing bit). The bench
+catches every one. Two of these changes are kept as failing cases of
+``make b1-bench-fails``.
+
+Gate-level simulation of B1, the DR-10 run with random SRAM contents included,
+waits for B1's netlist and was not run.
+
 The project's own checks
 ========================
 
@@ -112,6 +177,11 @@ The project's own checks
      - shift a random and a 0011 pattern through all eight chains of the
        routed netlist, with the clocks in phase and with ``link_clk`` late
      - reset bypass cut; lockup latch on the wrong phase
+   * - ``make b1-bench-fails``
+     - B1's ``kick``, ``kick_after_reset`` and ``framing`` runs pass on B1
+       and fail on A0's RTL
+     - B1 with the seeded mask set by the ungated ``orbit_we``; B1 with the
+       kick flag loaded from any header with the first-of-turn bit
    * - ``make check-bench-pace``
      - the ``freeze`` run in the simulator, with its readback pace checks
      - readback entries written whatever the FIFO's count; written only
