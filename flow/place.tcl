@@ -42,7 +42,16 @@ if {$scan_flow} {
 
 # Port buffers, scan's own included, kept through every later repair
 # The stitch puts the scan enable of added flops on the port itself.
+# Timing-driven placement can also replace a port buffer with inverters (in_valid
+# in run r11), so any port left without one gets a new buffer.
 insert_port_buffers $block
+foreach {name buffer} [port_buffers $block] {
+  if {$buffer eq "" && ![regexp {^scan_(in|out)\[} $name]} {
+    set net [[$block findBTerm $name] getNet]
+    insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+      -buffer_name [regsub -all {[^A-Za-z0-9_]} $name _]_port_buffer
+  }
+}
 set unbuffered {}
 foreach {name buffer} [port_buffers $block] {
   if {$buffer eq ""} {
