@@ -19,7 +19,7 @@ foreach {scene mode corner} $scenes {
   define_scene $scene -mode $mode -liberty [list [set ${corner}_lib] $sram_lib]
 }
 set_mode func
-source $platform_dir/setRC.tcl
+source flow/layer_rc.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $route_clock_layer_min-$clock_layer_max
 # Tie cells keep a site free on each side in every legalization, repair's own too

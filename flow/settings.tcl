@@ -372,17 +372,18 @@ set rc_rules_min $rc_rules_dir/rules.openrcx.sky130A.min.calibre
 set route_iterations 30
 
 # Electrical clean-up after routing
+# The stage extracts its layout as sign-off does: OpenROAD, the kit's rules,
+# and these cut resistances in ohms, which sign-off sets on the database
+# whatever set_layer_rc said.
+set eco_extractor [setting_from_env OPENROAD openroad]
+set eco_cut_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 # Repair keeps this share of each slew and capacitance limit, in percent, in
 # hand for the difference between its estimate of the new wires and their
 # extraction once routed.  At 20% it also buffered nets that met their limits,
 # in the crowded column channels, and the rerouted pieces took detours of up to
-# 2 mm that broke the limits; the stage now repairs only a layout that breaks
-# them, with a small margin, for at most this many rounds.
+# 2 mm that broke the limits, so the margin stays small.
 set eco_slew_margin 5
-# Slew, in ns, above which a scan-enable or test-mode tree buffer is sized up
-set eco_case_tree_slew 1.3
 set eco_cap_margin 5
-set eco_rounds 5
 
 # Fill, largest first
 set fill_cells {

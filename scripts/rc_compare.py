@@ -5,6 +5,8 @@ Per-layer wire lengths and via counts come from the routed DEF.  For each SPEF o
 flow (an extraction, or an estimate written by estimate_parasitics -spef_file) and each
 set_layer_rc file applied to the routed lengths, the script prints the ratio of total
 capacitance, total resistance and wire Elmore delay to sign-off's, by length band.
+Given sign-off's timing folder and the flow's slack lines of the same layout, it also
+sets the worst slack of each scene and path group beside sign-off's.
 
 The layer RC is made in two passes.  The first (--fit --base PLATFORM_SETRC --write-tcl
 FIRST) fits unit R and C per layer, and R per cut, to sign-off's nets on their routed
@@ -274,6 +276,67 @@ def read_paths(path, drivers):
     return paths
 
 
+# Worst slack of each path group
+def read_signoff_slack(folder, scene, corners):
+    """Worst setup and hold slack by path group, and over all groups, of sign-off's reports for one scene."""
+    mode, kind = scene.rsplit("_", 1)
+    if kind not in corners:
+        raise SystemExit("FAIL scene %s: no sign-off corner named for %s" % (scene, kind))
+    worst = {}
+    for check, report in (("setup", "setup.rpt"), ("hold", "hold.rpt")):
+        path = os.path.join(folder, mode, corners[kind], report)
+        if not os.path.exists(path):
+            raise SystemExit("FAIL %s is missing" % path)
+        group = None
+        with open(path) as stream:
+            for line in stream:
+                if line.startswith("Path Group:"):
+                    group = line.split(":", 1)[1].strip()
+                elif "slack (" in line and group:
+                    value = float(line.split()[0])
+                    for key in ((check, group), (check, "all")):
+                        worst[key] = min(worst.get(key, value), value)
+                    group = None
+        if (check, "all") not in worst:
+            raise SystemExit("FAIL %s holds no path" % path)
+    return worst
+
+
+def read_flow_slack(path):
+    """Lines 'SCENE setup|hold  CLOCK wns X ... all wns X' by scene: (check, group) to worst slack."""
+    scenes = defaultdict(dict)
+    with open(path) as stream:
+        for line in stream:
+            match = re.match(r"^(\w+) (setup|hold)\s+(.*)$", line)
+            if not match:
+                continue
+            for group, value in re.findall(r"(\S+) wns (\S+)", match.group(3)):
+                scenes[match.group(1)][(match.group(2), group)] = float(value) if value else None
+    if not scenes:
+        raise SystemExit("FAIL %s has no slack lines" % path)
+    return scenes
+
+
+def slack_table(folder, corners, flows, out):
+    names = [label for label, _ in flows]
+    out.append("worst slack by path group, ns: sign-off's reports in %s, and the flow's less sign-off's" % folder)
+    out.append("  %-12s %-6s %-10s %9s%s" % ("scene", "check", "group", "sign-off",
+                                           "".join(" %16s" % name for name in names)))
+    scenes = sorted(set(scene for _, lines in flows for scene in lines))
+    for scene in scenes:
+        signoff = read_signoff_slack(folder, scene, corners)
+        for check in ("setup", "hold"):
+            groups = sorted(set(group for (kind, group) in signoff if kind == check and group != "all"))
+            for group in groups + ["all"]:
+                theirs = signoff.get((check, group))
+                line = "  %-12s %-6s %-10s %9.4f" % (scene, check, group, theirs)
+                for _, lines in flows:
+                    mine = lines.get(scene, {}).get((check, group))
+                    line += "          -      " if mine is None else " %7.3f (%+6.3f)" % (mine, mine - theirs)
+                out.append(line)
+    out.append("")
+
+
 # Layer RC files
 def read_layer_rc(path):
     """set_layer_rc and set_wire_rc values: metals in pF/um and kohm/um, cuts in kohm."""
@@ -476,12 +539,22 @@ def main():
     parser.add_argument("--global", dest="global_routes", help="SPEF of estimate_parasitics -global_routing")
     parser.add_argument("--write-tcl", help="write the layer RC settings here")
     parser.add_argument("--report", help="also write the report here")
+    parser.add_argument("--timing", help="sign-off's timing folder; its setup and hold reports give the worst slack by group")
+    parser.add_argument("--slack", action="append", default=[],
+                        help="LABEL=FILE with the flow's worst slack lines (SCENE setup|hold  CLOCK wns X ...)")
+    parser.add_argument("--corner", action="append", default=[],
+                        help="KIND=NAME: sign-off's corner for the flow's scenes MODE_KIND (default slow=ss_100C_1v60, "
+                             "fast=ff_n40C_1v95)")
     args = parser.parse_args()
     calibrating = args.estimated_with or args.placement or args.global_routes
     if calibrating and not (args.estimated_with and args.placement and args.global_routes):
         parser.error("--estimated-with, --placement and --global go together")
     if args.write_tcl and not (args.fit or calibrating):
         parser.error("--write-tcl needs --fit or the estimates to calibrate from")
+    if bool(args.timing) != bool(args.slack):
+        parser.error("--timing and --slack go together")
+    if any("=" not in entry for entry in args.slack + args.corner):
+        parser.error("--slack and --corner take LABEL=FILE and KIND=NAME")
 
     out = []
     routes = read_def(args.def_file)
@@ -595,6 +668,11 @@ def main():
         for number, title, _ in timed:
             out.append("  flow%d: %s" % (number + 1, title))
         out.append("")
+
+    if args.timing:
+        corners = dict(entry.split("=", 1) for entry in (args.corner or ["slow=ss_100C_1v60", "fast=ff_n40C_1v95"]))
+        flows = [(label, read_flow_slack(path)) for label, path in (entry.split("=", 1) for entry in args.slack)]
+        slack_table(args.timing, corners, flows, out)
 
     if args.write_tcl:
         layers, vias, wires = fitted
