@@ -93,7 +93,7 @@ of macros, halos and keep-out.
      - 51,604 / 70,416 before fill
      - 46.0%
    * - `r08 <r08.rst>`_
-     - 55% outline, open channels
+     - 56e3643 scripts, 55% outline, open channels
      - detailed route, stopped
      - −2.964 / −0.517 (placement); −0.701 (global route)
      - −33.86 (placement)
@@ -122,6 +122,16 @@ of macros, halos and keep-out.
      - 2,684 (router)
      - 53,131 / 71,100 placed
      - 55.0%
+   * - `r11 <r11.rst>`_
+     - 56e3643, ECO decaps removed
+     - GDS, whole sign-off: FAIL (1 slew pin)
+     - +0.107 / +1.842 (sign-off)
+     - 0
+     - +0.110 (ff)
+     - 448 gcell edges short
+     - 0 (router), 0 (DRC deck)
+     - 53,828 logic / 73,528 placed
+     - 47.3%
 
 ``runs/signoff.csv`` holds the main figures of r07, written by the sign-off
 command's ``--record`` option; later whole runs are held within 2% of it.
