@@ -88,4 +88,4 @@ check-bench-pace-fails:
 # sign-off command (about half an hour), outside CI
 .PHONY: signoff
 signoff: gds check-floorplan check-layout port-clocks check-equivalence check-scan check-xprop
-	signoff run signoff/htp_core.toml -j 6
+	signoff run signoff/htp_core.toml -j 6 --record
