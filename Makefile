@@ -57,8 +57,8 @@ PLACE_INPUTS := flow/settings.tcl flow/layer_rc.tcl flow/place.tcl flow/regions.
 MODE_SDCS := constraints/func.sdc constraints/shift.sdc
 CTS_INPUTS := flow/settings.tcl flow/layer_rc.tcl flow/cts.tcl $(MODE_SDCS) $(VIEWS) $(FLOW)/3_place.odb
 ROUTE_INPUTS := flow/settings.tcl flow/layer_rc.tcl flow/route.tcl $(MODE_SDCS) $(VIEWS) $(FLOW)/4_cts.odb
-ECO_INPUTS := flow/settings.tcl flow/layer_rc.tcl flow/eco.tcl $(MODE_SDCS) $(VIEWS) $(FLOW)/5_route.odb
-FINAL_INPUTS := flow/settings.tcl flow/layer_rc.tcl flow/finish.tcl $(MODE_SDCS) $(VIEWS) $(FLOW)/5_eco.odb
+ECO_INPUTS := flow/settings.tcl flow/layer_rc.tcl flow/extraction.tcl flow/eco.tcl $(MODE_SDCS) $(VIEWS) $(FLOW)/5_route.odb
+FINAL_INPUTS := flow/settings.tcl flow/layer_rc.tcl flow/extraction.tcl flow/finish.tcl flow/final_check.tcl $(MODE_SDCS) $(VIEWS) $(FLOW)/5_eco.odb
 GDS_INPUTS := flow/gds.py $(FLOW)/final.def $(VIEWS)
 
 $(FLOW)/1_floorplan.sum: $(FLOORPLAN_INPUTS) FORCE

@@ -86,13 +86,8 @@ foreach {scene mode corner} $scenes {
   define_scene $scene -mode $mode -liberty [list [set ${corner}_lib] $sram_lib]
 }
 release_case_ports
-foreach {corner rules} [list slow $rc_rules_max fast $rc_rules_min] {
-  extract_parasitics -ext_model_file $rules
-  write_spef $flow_dir/final_def.$corner.spef
-}
-foreach {scene mode corner} $scenes {
-  read_spef -corner $scene $flow_dir/final_def.$corner.spef
-}
+source flow/extraction.tcl
+read_extraction $flow_dir/final.def $flow_dir/final_def
 set violators $flow_dir/reports/final_def_limits.rpt
 file delete $violators
 foreach {scene mode corner} $scenes {

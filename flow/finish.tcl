@@ -95,13 +95,8 @@ foreach {scene mode corner} $scenes {
   define_scene $scene -mode $mode -liberty [list [set ${corner}_lib] $sram_lib]
 }
 set_mode func
-extract_parasitics -ext_model_file $rc_rules_max
-write_spef $flow_dir/6_final.max.spef
-extract_parasitics -ext_model_file $rc_rules_min
-write_spef $flow_dir/6_final.min.spef
-foreach {scene mode corner} $scenes {
-  read_spef -corner $scene $flow_dir/6_final.[expr {$corner eq "slow" ? "max" : "min"}].spef
-}
+source flow/extraction.tcl
+read_extraction $flow_dir/final.def $flow_dir/6_final
 
 # Constraint gaps of each mode
 # check_setup counts a port or endpoint whose only bound is a set_max_delay from

@@ -80,6 +80,14 @@ foreach {name buffer} [port_buffers $block] {
   [$port getNet] setDoNotTouch 1
 }
 
+# Tie cells beside their loads
+# Repair merges the tie cells of a constant and then buffers the long net, whose
+# slew sign-off times although it never switches (1.65 ns at ss on a header bit
+# of the packet unit in r12).  One tie cell a load, kept apart, avoids that; the
+# spares' tie nets are dont_touch and stay whole.
+repair_tie_fanout -separation 1 $spare_tie/LO
+repair_tie_fanout -separation 1 $spare_tie/HI
+
 # Electrical repair and legalization
 estimate_parasitics -placement
 repair_design
