@@ -132,6 +132,16 @@ of macros, halos and keep-out.
      - 0 (router), 0 (DRC deck)
      - 53,828 logic / 73,528 placed
      - 47.3%
+   * - `r12 <r12.rst>`_
+     - ab7b62d
+     - GDS, whole sign-off: FAIL (electrical, 5 pins)
+     - +0.062 / +1.804 (sign-off)
+     - 0
+     - +0.097 (ff)
+     - as r11
+     - 0 (router), 0 (DRC deck)
+     - as r11
+     - 47.3%
 
-``runs/signoff.csv`` holds the main figures of r07, written by the sign-off
+``runs/signoff.csv`` holds the main figures of r12, written by the sign-off
 command's ``--record`` option; later whole runs are held within 2% of it.
