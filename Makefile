@@ -236,3 +236,5 @@ port-clocks-fails: $(FLOW)/6_final.odb
 	  cat $(PORT_CLOCKS_BAD)/port_clocks_slow.txt; echo "port clocks passed an SRAM clock on the root net"; exit 1; fi
 	@grep "u_turn.u_ram2.u_sram/clk1 .* FAIL" $(PORT_CLOCKS_BAD)/port_clocks_slow.txt
 
+include flow/b1.mk
+include eco/b1.mk

@@ -1,0 +1,2585 @@
+# Revision B1: B1's synthesized netlist against A0's routed database, the difference built from unused spare cells, then the touched nets routed again
+
+source flow/settings.tcl
+set_thread_count $threads
+set a0_dir [setting_from_env A0_FLOW_DIR build/flow]
+set b1_netlist [setting_from_env B1_NETLIST build/b1/synth/htp_core.v]
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_liberty $slow_lib
+read_liberty $fast_lib
+read_liberty $sram_lib
+read_db $a0_dir/6_final.odb
+
+# Modes and corners, so that the routers see slack
+set ::clock_tree_built 1
+foreach {mode sdc} [list func $func_sdc shift $shift_sdc] {
+  read_sdc -mode $mode $sdc
+  set_propagated_clock [all_clocks]
+}
+foreach {scene mode corner} $scenes {
+  define_scene $scene -mode $mode -liberty [list [set ${corner}_lib] $sram_lib]
+}
+set_mode func
+source flow/layer_rc.tcl
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $route_clock_layer_min-$clock_layer_max
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+file mkdir $flow_dir/reports
+
+# Delta of revision B1, derived from its synthesized netlist
+# Both netlists are simulated on the same random values at every register,
+# macro output and input port.  Endpoints (register, clock gate and macro
+# inputs, output ports) that differ in B1 are rectified at the A0 net nearest
+# to them where a single new function mends them all, and that function and
+# the next states of the new registers are taken from B1's own logic, cut at
+# the B1 nets that equal an A0 net, and mapped onto spare cell types.
+namespace eval derive {
+  variable width 16384
+  variable mask [expr {(1 << 16384) - 1}]
+  variable piece_inputs 6
+  variable values [dict create]
+  variable alternatives [dict create]
+  variable excluded_all [dict create]
+  variable block_bits 128
+}
+
+proc derive::plain {name} {
+  return [string map {\\ ""} $name]
+}
+
+# Liberty function of a cell's outputs as Tcl expressions over @PIN@ slots; a
+# cell with an output that has none, or one over internal state, is sequential
+proc derive::master_info {master} {
+  variable info
+  if {[info exists info($master)]} {
+    return $info($master)
+  }
+  set cells [get_lib_cells -quiet */$master]
+  if {![llength $cells]} {
+    set info($master) {}
+    return {}
+  }
+  set inputs {}
+  set clocks {}
+  set outputs {}
+  foreach port [get_lib_pins -of_objects [lindex $cells 0]] {
+    set name [get_name $port]
+    switch [get_property $port direction] {
+      input {
+        lappend inputs $name
+        if {[get_property $port is_clock]} {
+          lappend clocks $name
+        }
+      }
+      output - tristate {
+        lappend outputs $name [get_property $port function]
+      }
+    }
+  }
+  set kind combinational
+  set expressions {}
+  foreach {name function} $outputs {
+    set expression ""
+    foreach token [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*|[01]|[!*+&|^()]} $function] {
+      switch -- $token {
+        ! {append expression ~}
+        * - & {append expression " & "}
+        + - | {append expression " | "}
+        ^ {append expression " ^ "}
+        ( - ) {append expression $token}
+        0 {append expression 0}
+        1 {append expression -1}
+        default {
+          if {$token ni $inputs} {
+            set kind sequential
+          }
+          append expression @$token@
+        }
+      }
+    }
+    if {$expression eq ""} {
+      set kind sequential
+    }
+    lappend expressions $name $expression
+  }
+  if {![llength $outputs]} {
+    set kind passive
+  }
+  set info($master) [list $kind $inputs $clocks $expressions]
+  return $info($master)
+}
+
+# A netlist model: lines of combinational logic in topological order, sources
+# (register, latch and macro outputs, input ports) and endpoints, by key
+#   model(lines)       list of {output_net expression input_nets instance}
+#   model(sources)     dict key -> net
+#   model(endpoints)   dict key -> net
+#   model(readers)     dict net -> line indexes
+#   model(driver)      dict net -> line index
+# Nets are integers; model(names) maps them to names.
+proc derive::new_model {model_name} {
+  upvar #0 $model_name model
+  array unset model
+  set model(count) 0
+  set model(ids) [dict create]
+  set model(names) [dict create]
+  set model(cells) {}
+  set model(sources) [dict create]
+  set model(endpoints) [dict create]
+  set model(seq_masters) [dict create]
+  set model(clock_pins) [dict create]
+  set model(raw) [dict create]
+}
+
+proc derive::net_id {model_name name} {
+  upvar #0 $model_name model
+  if {[dict exists $model(ids) $name]} {
+    return [dict get $model(ids) $name]
+  }
+  set id [incr model(count)]
+  dict set model(ids) $name $id
+  dict set model(names) $id $name
+  return $id
+}
+
+# One cell: connections is a dict pin -> net id (inputs and outputs)
+proc derive::add_cell {model_name instance master connections} {
+  upvar #0 $model_name model
+  set information [master_info $master]
+  if {$information eq ""} {
+    error "derive: $instance is a $master, which no Liberty describes"
+  }
+  lassign $information kind inputs clocks expressions
+  switch $kind {
+    passive {}
+    combinational {
+      foreach {pin expression} $expressions {
+        if {![dict exists $connections $pin]} {
+          continue
+        }
+        set inputs_used {}
+        set slots {}
+        foreach input $inputs {
+          if {[string first @$input@ $expression] < 0} {
+            continue
+          }
+          if {[dict exists $connections $input]} {
+            set net [dict get $connections $input]
+            lappend inputs_used $net
+            lappend slots @$input@ "\$v($net)"
+          } else {
+            lappend slots @$input@ 0
+          }
+        }
+        lappend model(cells) [list [dict get $connections $pin] [string map $slots $expression] $inputs_used $instance/$pin]
+      }
+    }
+    sequential {
+      foreach {pin expression} $expressions {
+        if {[dict exists $connections $pin]} {
+          dict set model(sources) O:$instance/$pin [dict get $connections $pin]
+        }
+      }
+      foreach input $clocks {
+        if {[dict exists $connections $input]} {
+          dict set model(clock_pins) $instance/$input [dict get $connections $input]
+        }
+      }
+      foreach input $inputs {
+        if {$input ni $clocks && [dict exists $connections $input]} {
+          dict set model(endpoints) E:$instance/$input [dict get $connections $input]
+        }
+      }
+      dict set model(seq_masters) $instance $master
+    }
+  }
+}
+
+# Topological order of the lines, readers and drivers
+proc derive::finish_model {model_name} {
+  upvar #0 $model_name model
+  set driver [dict create]
+  set index 0
+  foreach cell $model(cells) {
+    set net [lindex $cell 0]
+    if {[dict exists $driver $net]} {
+      error "derive: net [dict get $model(names) $net] has two drivers"
+    }
+    dict set driver $net $index
+    incr index
+  }
+  set waiting {}
+  set readers [dict create]
+  set index 0
+  foreach cell $model(cells) {
+    set count 0
+    foreach net [lsort -unique [lindex $cell 2]] {
+      if {[dict exists $driver $net]} {
+        incr count
+        dict lappend readers $net $index
+      }
+    }
+    lappend waiting $count
+    incr index
+  }
+  set queue {}
+  set index 0
+  foreach count $waiting {
+    if {$count == 0} {
+      lappend queue $index
+    }
+    incr index
+  }
+  set order {}
+  while {[llength $queue]} {
+    set next {}
+    foreach index $queue {
+      lappend order $index
+      set net [lindex $model(cells) $index 0]
+      if {[dict exists $readers $net]} {
+        foreach reader [dict get $readers $net] {
+          lset waiting $reader [expr {[lindex $waiting $reader] - 1}]
+          if {[lindex $waiting $reader] == 0} {
+            lappend next $reader
+          }
+        }
+      }
+    }
+    set queue $next
+  }
+  if {[llength $order] != [llength $model(cells)]} {
+    error "derive: [expr {[llength $model(cells)] - [llength $order]}] cells lie on combinational loops"
+  }
+  set lines {}
+  foreach index $order {
+    lappend lines [lindex $model(cells) $index]
+  }
+  set model(lines) $lines
+  set model(driver) [dict create]
+  set model(readers) [dict create]
+  set index 0
+  foreach line $lines {
+    dict set model(driver) [lindex $line 0] $index
+    foreach net [lsort -unique [lindex $line 2]] {
+      dict lappend model(readers) $net $index
+    }
+    incr index
+  }
+  set model(cells) {}
+}
+
+# Model of the database as it stands
+proc derive::model_from_block {model_name block} {
+  upvar #0 $model_name model
+  new_model $model_name
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set information [master_info $master]
+    if {$information eq "" && [[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} {
+      continue
+    }
+    if {[lindex $information 0] eq "passive"} {
+      continue
+    }
+    set name [plain [$inst getName]]
+    set connections [dict create]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set id [net_id $model_name [plain [$net getName]]]
+      dict set model(raw) $id [$net getName]
+      dict set connections [plain [[$iterm getMTerm] getName]] $id
+    }
+    add_cell $model_name $name $master $connections
+  }
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set id [net_id $model_name [plain [$net getName]]]
+    dict set model(raw) $id [$net getName]
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      dict set model(endpoints) E:port:[plain [$bterm getName]] $id
+    } else {
+      dict set model(sources) P:[plain [$bterm getName]] $id
+    }
+  }
+  finish_model $model_name
+}
+
+# Model of a structural Verilog netlist, one module, as synthesis writes it
+proc derive::model_from_verilog {model_name path} {
+  upvar #0 $model_name model
+  new_model $model_name
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  regsub -all {/\*.*?\*/} $text { } text
+  regsub -all -line {//.*$} $text {} text
+  set modules 0
+  foreach statement [split $text ";"] {
+    set statement [string trim $statement]
+    if {$statement eq "" || $statement eq "endmodule"} {
+      continue
+    }
+    set statement [regsub {^endmodule\s+} $statement {}]
+    if {[regexp {^module\s} $statement]} {
+      incr modules
+      continue
+    }
+    if {[regexp {^(input|output|inout|wire)\s+(?:\[(\d+):(\d+)\]\s*)?(.*)$} $statement -> direction high low names]} {
+      if {$direction eq "wire"} {
+        continue
+      }
+      foreach name [split $names ,] {
+        set name [plain [string trim $name]]
+        set bits [expr {$high eq "" ? [list $name] : {}}]
+        if {$high ne ""} {
+          set step [expr {$high >= $low ? -1 : 1}]
+          for {set index $high} {1} {incr index $step} {
+            lappend bits "$name\[$index\]"
+            if {$index == $low} {
+              break
+            }
+          }
+        }
+        foreach bit $bits {
+          set id [net_id $model_name $bit]
+          if {$direction eq "output"} {
+            dict set model(endpoints) E:port:$bit $id
+          } else {
+            dict set model(sources) P:$bit $id
+          }
+        }
+      }
+      continue
+    }
+    if {[regexp {^assign\s} $statement]} {
+      error "derive: $path has an assign statement, which this reader does not take: $statement"
+    }
+    if {![regexp {^(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$} $statement -> master instance body]} {
+      error "derive: unread statement in $path: [string range $statement 0 120]"
+    }
+    set connections [dict create]
+    foreach {all pin value} [regexp -all -inline {\.(\w+)\s*\(\s*(\{[^\}]*\}|[^()]*?)\s*\)} $body] {
+      set value [string trim $value]
+      if {$value eq ""} {
+        continue
+      }
+      if {[string index $value 0] eq "\{"} {
+        set items [split [string range $value 1 end-1] ,]
+        set bit [llength $items]
+        foreach item $items {
+          incr bit -1
+          set item [string trim $item]
+          dict set connections "$pin\[$bit\]" [connection_net $model_name $item]
+        }
+      } else {
+        dict set connections $pin [connection_net $model_name $value]
+      }
+    }
+    add_cell $model_name [plain $instance] $master $connections
+  }
+  if {$modules != 1} {
+    error "derive: $path holds $modules modules, not one"
+  }
+  finish_model $model_name
+}
+
+proc derive::connection_net {model_name item} {
+  if {[regexp {^1'b([01])$} $item -> value]} {
+    return [net_id $model_name "constant $value"]
+  }
+  return [net_id $model_name [plain $item]]
+}
+
+# Simulation
+# Every source takes the value of its key, shared by both models; an alias
+# gives a source or endpoint of one model the key of the other's.
+proc derive::random_value {} {
+  variable width
+  set value 0
+  for {set bit 0} {$bit < $width} {incr bit 32} {
+    set value [expr {($value << 32) | int(rand() * 4294967296.0)}]
+  }
+  return $value
+}
+
+proc derive::compile {model_name} {
+  upvar #0 $model_name model
+  set body "upvar #0 ${model_name}_values v\n"
+  foreach line $model(lines) {
+    append body "set v([lindex $line 0]) \[expr {[lindex $line 1]}\]\n"
+  }
+  proc ::derive::run_[namespace tail $model_name] {} $body
+}
+
+proc derive::simulate {model_name {aliases {}}} {
+  variable values
+  upvar #0 $model_name model
+  upvar #0 ${model_name}_values v
+  array unset v
+  dict for {id name} $model(names) {
+    set v($id) [expr {$name eq "constant 1" ? -1 : 0}]
+  }
+  dict for {key net} $model(sources) {
+    if {[dict exists $aliases $key]} {
+      set key [dict get $aliases $key]
+    }
+    if {![dict exists $values $key]} {
+      dict set values $key [random_value]
+    }
+    set v($net) [dict get $values $key]
+  }
+  run_[namespace tail $model_name]
+}
+
+proc derive::value {model_name net} {
+  variable mask
+  upvar #0 ${model_name}_values v
+  return [expr {$v($net) & $mask}]
+}
+
+# Lines of a net's combinational fan-out, in order
+proc derive::fanout_lines {model_name nets {limit 0}} {
+  upvar #0 $model_name model
+  set seen [dict create]
+  set queue $nets
+  while {[llength $queue]} {
+    set next {}
+    foreach net $queue {
+      if {![dict exists $model(readers) $net]} {
+        continue
+      }
+      foreach index [dict get $model(readers) $net] {
+        if {![dict exists $seen $index]} {
+          dict set seen $index 1
+          lappend next [lindex $model(lines) $index 0]
+        }
+      }
+    }
+    if {$limit && [dict size $seen] > $limit} {
+      return {}
+    }
+    set queue $next
+  }
+  return [lsort -integer [dict keys $seen]]
+}
+
+# Sources and lines in a net's combinational fan-in
+proc derive::fanin {model_name net} {
+  upvar #0 $model_name model
+  set lines [dict create]
+  set sources [dict create]
+  set seen [dict create $net 1]
+  set queue [list $net]
+  while {[llength $queue]} {
+    set next {}
+    foreach net $queue {
+      if {[dict exists $model(driver) $net]} {
+        set index [dict get $model(driver) $net]
+        dict set lines $index 1
+        foreach input [lindex $model(lines) $index 2] {
+          if {![dict exists $seen $input]} {
+            dict set seen $input 1
+            lappend next $input
+          }
+        }
+      } else {
+        dict set sources $net 1
+      }
+    }
+    set queue $next
+  }
+  return [list [dict keys $lines] [dict keys $sources]]
+}
+
+# Nets within a number of cells ahead of a net, with their distance
+proc derive::fanin_distances {model_name net depth} {
+  upvar #0 $model_name model
+  set distance [dict create $net 0]
+  set queue [list $net]
+  for {set level 1} {$level <= $depth && [llength $queue]} {incr level} {
+    set next {}
+    foreach net $queue {
+      if {![dict exists $model(driver) $net]} {
+        continue
+      }
+      foreach input [lindex $model(lines) [dict get $model(driver) $net] 2] {
+        if {![dict exists $distance $input]} {
+          dict set distance $input $level
+          lappend next $input
+        }
+      }
+    }
+    set queue $next
+  }
+  return $distance
+}
+
+proc derive::popcount {value} {
+  return [string length [string map {0 ""} [format %llb $value]]]
+}
+
+# A0 nets by value, for the B1 nets that equal one
+proc derive::index_a0 {} {
+  variable mask
+  variable a0_index
+  upvar #0 ::derive::a0 model
+  set a0_index [dict create]
+  dict for {id name} $model(names) {
+    set value [value ::derive::a0 $id]
+    if {$value == 0 || $value == $mask} {
+      continue
+    }
+    dict lappend a0_index [expr {$value & 0xFFFFFFFFFFFFFFFF}] $id
+  }
+}
+
+# Preferred A0 net of those with one value: the B1 net's own name, then a net
+# that no buffer drives, then the first; the others are kept as alternatives
+proc derive::a0_match {b1_net exclude} {
+  variable mask
+  variable a0_index
+  variable alternatives
+  upvar #0 ::derive::a0 a0
+  upvar #0 ::derive::b1 b1
+  set value [value ::derive::b1 $b1_net]
+  if {$value == 0 || $value == $mask} {
+    return {}
+  }
+  set name [dict get $b1(names) $b1_net]
+  foreach {wanted polarity} [list $value 1 [expr {~$value & $mask}] 0] {
+    set key [expr {$wanted & 0xFFFFFFFFFFFFFFFF}]
+    if {![dict exists $a0_index $key]} {
+      continue
+    }
+    set best {}
+    set best_rank 9
+    set equal {}
+    foreach id [dict get $a0_index $key] {
+      if {[dict exists $exclude $id] || [value ::derive::a0 $id] != $wanted} {
+        continue
+      }
+      lappend equal $id
+      set rank 2
+      if {[dict get $a0(names) $id] eq $name} {
+        set rank 0
+      } elseif {![dict exists $a0(driver) $id] || ![regexp {^\$v\(\d+\)$} [lindex $a0(lines) [dict get $a0(driver) $id] 1]]} {
+        set rank 1
+      }
+      if {$rank < $best_rank} {
+        set best $id
+        set best_rank $rank
+      }
+    }
+    if {$best ne ""} {
+      dict set alternatives $best $equal
+      return [list $best $polarity]
+    }
+  }
+  return {}
+}
+
+# B1's logic behind a net, back to the nets that A0 has: lines and leaves
+# (a0 NET POLARITY, new KEY, constant VALUE)
+proc derive::patch_cone {root exclude {root_may_be_leaf 0}} {
+  variable new_sources
+  upvar #0 ::derive::a0 a0
+  upvar #0 ::derive::b1 b1
+  set lines [dict create]
+  set leaves [dict create]
+  set seen [dict create $root 1]
+  set queue [list $root]
+  variable b1_sources
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set name [dict get $b1(names) $net]
+    if {[regexp {^constant ([01])$} $name -> constant]} {
+      dict set leaves $net [list constant $constant]
+      continue
+    }
+    if {[dict exists $b1_sources $net]} {
+      set key [dict get $b1_sources $net]
+      if {[dict exists $new_sources $key]} {
+        dict set leaves $net [list new $key]
+      } elseif {[dict exists $a0(sources) $key]} {
+        # The match notes the buffered copies of a register's output
+        set match [a0_match $net $exclude]
+        if {[llength $match] && [lindex $match 1] == 1} {
+          dict set leaves $net [list a0 {*}$match]
+        } else {
+          dict set leaves $net [list a0 [dict get $a0(sources) $key] 1]
+        }
+      } else {
+        error "derive: B1 source $key has no counterpart in A0"
+      }
+      continue
+    }
+    if {$net != $root || $root_may_be_leaf} {
+      set match [a0_match $net $exclude]
+      if {[llength $match]} {
+        dict set leaves $net [list a0 {*}$match]
+        continue
+      }
+    }
+    if {![dict exists $b1(driver) $net]} {
+      dict set leaves $net [list constant 0]
+      continue
+    }
+    set index [dict get $b1(driver) $net]
+    dict set lines $index 1
+    foreach input [lindex $b1(lines) $index 2] {
+      if {![dict exists $seen $input]} {
+        dict set seen $input 1
+        lappend queue $input
+      }
+    }
+  }
+  return [list [lsort -integer [dict keys $lines]] $leaves]
+}
+
+# Required value at an A0 net: the A0 net is forced to 0 and to 1, its fan-out
+# evaluated again, and each vector takes the value that makes every endpoint
+# there equal B1's.  Returns {valid required care cone_nets}.
+proc derive::flip_test {net group_endpoints} {
+  variable mask
+  variable common
+  upvar #0 ::derive::a0 a0
+  upvar #0 ::derive::a0_values v
+  set cone [fanout_lines ::derive::a0 [list $net] 20000]
+  set cone_nets [dict create $net 1]
+  foreach index $cone {
+    dict set cone_nets [lindex $a0(lines) $index 0] 1
+  }
+  foreach key $group_endpoints {
+    if {![dict exists $cone_nets [dict get $a0(endpoints) $key]]} {
+      return [list 0 0 0 $cone_nets]
+    }
+  }
+  variable checked_at
+  set checked {}
+  dict for {id flag} $cone_nets {
+    if {[dict exists $checked_at $id]} {
+      foreach b1_net [dict get $checked_at $id] {
+        lappend checked $id [value ::derive::b1 $b1_net]
+      }
+    }
+  }
+  set body "upvar #0 ::derive::a0_values v\n"
+  foreach index $cone {
+    set line [lindex $a0(lines) $index]
+    append body "set v([lindex $line 0]) \[expr {[lindex $line 1]}\]\n"
+  }
+  set saved [dict create]
+  dict for {id flag} $cone_nets {
+    dict set saved $id $v($id)
+  }
+  set wrong {}
+  foreach forced {0 -1} {
+    set v($net) $forced
+    apply [list {} $body]
+    set bad 0
+    foreach {endpoint target} $checked {
+      set bad [expr {$bad | (($v($endpoint) ^ $target) & $mask)}]
+    }
+    lappend wrong $bad
+  }
+  dict for {id value} $saved {
+    set v($id) $value
+  }
+  lassign $wrong wrong0 wrong1
+  set ok0 [expr {~$wrong0 & $mask}]
+  set ok1 [expr {~$wrong1 & $mask}]
+  set valid [expr {($ok0 | $ok1) == $mask}]
+  set required [expr {$ok1 & ~$ok0 & $mask}]
+  set care [expr {($ok0 ^ $ok1) & $mask}]
+  return [list $valid $required $care $cone_nets]
+}
+
+# New registers: sequential cells of B1 that A0 lacks, plain flops on core_clk
+proc derive::find_new_registers {} {
+  variable new_sources
+  variable new_nets
+  variable new_registers
+  upvar #0 ::derive::a0 a0
+  upvar #0 ::derive::b1 b1
+  set new_registers [dict create]
+  set new_sources [dict create]
+  set new_nets [dict create]
+  dict for {instance master} $b1(seq_masters) {
+    if {[dict exists $a0(seq_masters) $instance]} {
+      continue
+    }
+    if {![regexp {__dfxtp_\d+$} $master]} {
+      error "derive: new B1 register $instance is a $master; the spare flops take only a plain D flop"
+    }
+    set clock [dict get $b1(names) [dict get $b1(clock_pins) $instance/CLK]]
+    if {$clock ne "core_clk"} {
+      error "derive: new B1 register $instance is clocked by $clock; the spare flops sit on core_clk leaves"
+    }
+    set q_net [dict get $b1(sources) O:$instance/Q]
+    dict set new_registers $instance [list [dict get $b1(endpoints) E:$instance/D] $q_net]
+    dict set new_sources O:$instance/Q $instance
+    dict set new_nets $q_net $instance
+  }
+  set a0_only {}
+  dict for {instance master} $a0(seq_masters) {
+    if {![dict exists $b1(seq_masters) $instance] && ![regexp {^(spare_|scan_lockup)} $instance]} {
+      lappend a0_only $instance
+    }
+  }
+  if {[llength $a0_only]} {
+    error "derive: [llength $a0_only] A0 registers are not in B1, such as [lrange $a0_only 0 4]"
+  }
+  return [dict keys $new_registers]
+}
+
+proc derive::analyse {} {
+  variable mask
+  variable common
+  variable new_sources
+  variable new_nets
+  variable new_registers
+  upvar #0 ::derive::a0 a0
+  upvar #0 ::derive::b1 b1
+
+  variable b1_sources [dict create]
+  dict for {key net} $b1(sources) {
+    dict set b1_sources $net $key
+  }
+
+  # Endpoints of both, compared
+  set common [dict create]
+  set unmatched {}
+  dict for {key net} $b1(endpoints) {
+    if {[string match E:port:scan_out* $key]} {
+      continue
+    }
+    if {[dict exists $a0(endpoints) $key]} {
+      dict set common $key [list [dict get $a0(endpoints) $key] $net]
+    } elseif {![regexp {^E:(.*)/[^/]+$} $key -> instance] || ![dict exists $new_registers $instance]} {
+      lappend unmatched $key
+    }
+  }
+  if {[llength $unmatched]} {
+    error "derive: [llength $unmatched] B1 endpoints are not in A0, such as [lrange $unmatched 0 4]"
+  }
+  variable checked_at [dict create]
+  dict for {key pair} $common {
+    dict lappend checked_at {*}$pair
+  }
+  set differing {}
+  dict for {key pair} $common {
+    lassign $pair a0_net b1_net
+    if {[value ::derive::a0 $a0_net] != [value ::derive::b1 $b1_net]} {
+      lappend differing $key
+    }
+  }
+  puts "eco_b1: [dict size $common] endpoints compared, [llength $differing] differ, [dict size $new_registers] new registers: [dict keys $new_registers]"
+
+  # Differing endpoints by the new registers behind them in B1
+  set groups [dict create]
+  foreach key $differing {
+    lassign [fanin ::derive::b1 [lindex [dict get $common $key] 1]] lines sources
+    set behind {}
+    foreach net $sources {
+      if {[dict exists $new_nets $net]} {
+        lappend behind [dict get $new_nets $net]
+      }
+    }
+    if {![llength $behind]} {
+      error "derive: endpoint $key differs in B1 but no new register lies behind it"
+    }
+    dict lappend groups [lsort $behind] $key
+  }
+
+  # Nets of B1 that the new registers change
+  set changed [dict keys $new_nets]
+  foreach index [fanout_lines ::derive::b1 [dict keys $new_nets]] {
+    lappend changed [lindex $b1(lines) $index 0]
+  }
+
+  # Each group: its rectification net, nearest first, and the patch with the fewest cells
+  set rectifications {}
+  set excluded [dict create]
+  dict for {behind endpoints} $groups {
+    set candidates {}
+    set sample [lrange [lsort $endpoints] 0 3]
+    set reach {}
+    foreach key $sample {
+      lappend reach [fanin_distances ::derive::a0 [dict get $a0(endpoints) $key] 16]
+    }
+    dict for {net distance} [lindex $reach 0] {
+      set worst $distance
+      foreach other [lrange $reach 1 end] {
+        if {![dict exists $other $net]} {
+          set worst ""
+          break
+        }
+        set worst [expr {max($worst, [dict get $other $net])}]
+      }
+      if {$worst ne ""} {
+        lappend candidates [list $net $worst]
+      }
+    }
+    set candidates [lrange [lsort -integer -index 1 $candidates] 0 299]
+    set best {}
+    set tested 0
+    foreach candidate $candidates {
+      lassign $candidate net distance
+      if {[llength $best] && $distance > [lindex $best 1] + 2} {
+        break
+      }
+      lassign [flip_test $net $endpoints] valid required care cone_nets
+      incr tested
+      if {!$valid || [popcount $care] < 32} {
+        continue
+      }
+      foreach b1_net $changed {
+        set value [value ::derive::b1 $b1_net]
+        if {(($value ^ $required) & $care) == 0} {
+          set polarity 1
+        } elseif {((~$value ^ $required) & $care) == 0} {
+          set polarity 0
+        } else {
+          continue
+        }
+        set exclude [dict remove $cone_nets $net]
+        lassign [patch_cone $b1_net $exclude] lines leaves
+        set cost [llength $lines]
+        if {![llength $best] || $cost < [lindex $best 2]} {
+          set best [list $net $distance $cost $b1_net $polarity $lines $leaves $cone_nets $required $care]
+        }
+      }
+    }
+    if {![llength $best]} {
+      error "derive: no A0 net mends the [llength $endpoints] endpoints behind $behind ($tested nets tried), such as [lrange $endpoints 0 2]"
+    }
+    lassign $best net distance cost b1_net polarity lines leaves cone_nets required care
+    puts "eco_b1: [llength $endpoints] endpoints behind $behind mended at A0 net [dict get $a0(names) $net] ($distance cells ahead, $tested nets tried) by B1 net [dict get $b1(names) $b1_net][expr {$polarity ? "" : " inverted"}], $cost B1 cells"
+    lappend rectifications [list $net $b1_net $polarity $lines $leaves $required $care $behind]
+    dict for {id flag} [dict remove $cone_nets $net] {
+      dict set excluded $id 1
+    }
+  }
+
+  variable excluded_all $excluded
+
+  # A patch may not read a net that another one changes
+  foreach rectification $rectifications {
+    dict for {leaf description} [lindex $rectification 4] {
+      if {[lindex $description 0] eq "a0" && [dict exists $excluded [lindex $description 1]]} {
+        error "derive: a patch reads A0 net [dict get $a0(names) [lindex $description 1]], which another patch changes"
+      }
+    }
+  }
+
+  # Next state of each new register
+  set next_states {}
+  dict for {instance nets} $new_registers {
+    lassign $nets d_net q_net
+    lassign [patch_cone $d_net $excluded 1] lines leaves
+    puts "eco_b1: next state of $instance from [llength $lines] B1 cells and [dict size $leaves] inputs"
+    lappend next_states [list $instance $d_net $q_net $lines $leaves]
+  }
+  return [list $rectifications $next_states]
+}
+
+# Guided vectors
+# Uniform values rarely pass a new register's value through wide decodes (the
+# register read queue takes a word when seven pointer bits are 0), so part of
+# every value is written in blocks, each with the register inputs that a
+# justification back from one path, new register to endpoint, asks for.
+proc derive::line_value {line assignment} {
+  set slots {}
+  foreach net [lindex $line 2] {
+    lappend slots "\$v($net)" [dict get $assignment $net]
+  }
+  return [expr [string map $slots [lindex $line 1]]]
+}
+
+# Input assignments of a line that give its output the value wanted, or that
+# make it follow one input
+proc derive::line_choices {line wanted {follow ""}} {
+  set inputs [lsort -unique [lindex $line 2]]
+  set count [llength $inputs]
+  set choices {}
+  for {set code 0} {$code < (1 << $count)} {incr code} {
+    set assignment [dict create]
+    set bit 0
+    foreach net $inputs {
+      dict set assignment $net [expr {($code >> $bit) & 1 ? -1 : 0}]
+      incr bit
+    }
+    if {$follow ne ""} {
+      if {[dict get $assignment $follow] != 0} {
+        continue
+      }
+      set low [line_value $line $assignment]
+      dict set assignment $follow -1
+      if {[line_value $line $assignment] != $low} {
+        lappend choices [dict remove $assignment $follow]
+      }
+    } elseif {[line_value $line $assignment] == $wanted} {
+      lappend choices $assignment
+    }
+  }
+  return $choices
+}
+
+proc derive::justify {net wanted cube_name depth} {
+  upvar #0 ::derive::b1 b1
+  upvar $cube_name cube
+  if {[dict exists $cube $net]} {
+    return
+  }
+  dict set cube $net $wanted
+  if {$depth > 60 || ![dict exists $b1(driver) $net]} {
+    return
+  }
+  set line [lindex $b1(lines) [dict get $b1(driver) $net]]
+  set choices [line_choices $line $wanted]
+  if {![llength $choices]} {
+    return
+  }
+  set choice [lindex $choices [expr {int(rand() * [llength $choices])}]]
+  dict for {input value} $choice {
+    justify $input $value cube [expr {$depth + 1}]
+  }
+}
+
+# Source values of one block that make a path from a new register's output to
+# an endpoint sensitive to it
+proc derive::path_cube {from to parents} {
+  upvar #0 ::derive::b1 b1
+  set path [list $to]
+  while {[lindex $path 0] != $from} {
+    set path [linsert $path 0 [dict get $parents [lindex $path 0]]]
+  }
+  set cube [dict create]
+  foreach previous [lrange $path 0 end-1] net [lrange $path 1 end] {
+    set line [lindex $b1(lines) [dict get $b1(driver) $net]]
+    set choices [line_choices $line 0 $previous]
+    if {![llength $choices]} {
+      continue
+    }
+    set choice [lindex $choices [expr {int(rand() * [llength $choices])}]]
+    dict for {input value} $choice {
+      justify $input $value cube 0
+    }
+  }
+  return $cube
+}
+
+# Values of every source: uniform bits, then one block for each cube
+proc derive::make_values {cubes} {
+  variable width
+  variable mask
+  variable values
+  variable block_bits
+  upvar #0 ::derive::b1 b1
+  upvar #0 ::derive::a0 a0
+  set uniform [expr {$width - [llength $cubes] * $block_bits}]
+  set keys [lsort -unique [concat [dict keys $a0(sources)] [dict keys $b1(sources)]]]
+  set values [dict create]
+  set block_mask [expr {(1 << $block_bits) - 1}]
+  foreach key $keys {
+    set net [expr {[dict exists $b1(sources) $key] ? [dict get $b1(sources) $key] : ""}]
+    set value 0
+    foreach cube $cubes {
+      if {$net ne "" && [dict exists $cube $net]} {
+        set block [expr {[dict get $cube $net] ? $block_mask : 0}]
+      } else {
+        set block 0
+        for {set bit 0} {$bit < $block_bits} {incr bit 32} {
+          set block [expr {($block << 32) | int(rand() * 4294967296.0)}]
+        }
+      }
+      set value [expr {($value << $block_bits) | $block}]
+    }
+    for {set bit 0} {$bit < $uniform} {incr bit 32} {
+      set value [expr {($value << 32) | int(rand() * 4294967296.0)}]
+    }
+    dict set values $key [expr {$value & $mask}]
+  }
+}
+
+# Cubes for paths from each new register to the endpoints it reaches in B1
+proc derive::guide_cubes {new_nets count} {
+  upvar #0 ::derive::b1 b1
+  set targets {}
+  dict for {net instance} $new_nets {
+    set parents [dict create]
+    set queue [list $net]
+    set reached [dict create $net 1]
+    while {[llength $queue]} {
+      set next {}
+      foreach current $queue {
+        if {![dict exists $b1(readers) $current]} {
+          continue
+        }
+        foreach index [dict get $b1(readers) $current] {
+          set output [lindex $b1(lines) $index 0]
+          if {![dict exists $reached $output]} {
+            dict set reached $output 1
+            dict set parents $output $current
+            lappend next $output
+          }
+        }
+      }
+      set queue $next
+    }
+    set endpoints {}
+    dict for {key endpoint} $b1(endpoints) {
+      if {[dict exists $reached $endpoint] && $endpoint != $net} {
+        lappend endpoints $endpoint
+      }
+    }
+    lappend targets [list $net [lsort -unique $endpoints] $parents]
+  }
+  set cubes {}
+  set round 0
+  while {[llength $cubes] < $count} {
+    set added 0
+    foreach target $targets {
+      lassign $target net endpoints parents
+      if {![llength $endpoints] || [llength $cubes] >= $count} {
+        continue
+      }
+      set endpoint [lindex $endpoints [expr {$round % [llength $endpoints]}]]
+      lappend cubes [path_cube $net $endpoint $parents]
+      set added 1
+    }
+    if {!$added} {
+      break
+    }
+    incr round
+  }
+  return $cubes
+}
+
+# Mapping onto spare cell types
+# A function of up to six inputs, as a 64-bit truth table, is split on one
+# input at a time: an AND, OR or XOR with that input where a cofactor allows
+# it, else a multiplexer, keeping the cheapest; NOR of an AND and NAND of an OR
+# then merge into a21oi and o21ai.
+namespace eval derive {
+  variable projections {
+    0xAAAAAAAAAAAAAAAA 0xCCCCCCCCCCCCCCCC 0xF0F0F0F0F0F0F0F0
+    0xFF00FF00FF00FF00 0xFFFF0000FFFF0000 0xFFFFFFFF00000000
+  }
+  variable full 0xFFFFFFFFFFFFFFFF
+  variable gate_pins {
+    and2 {A B X} or2 {A B X} nand2 {A B Y} nor2 {A B Y} xor2 {A B X}
+    mux2 {A0 A1 S X} a21oi {A1 A2 B1 Y} o21ai {A1 A2 B1 Y} inv {A Y}
+  }
+}
+
+proc derive::cofactors {table variable} {
+  variable projections
+  variable full
+  set positive [lindex $projections $variable]
+  set shift [expr {1 << $variable}]
+  set high [expr {$table & $positive}]
+  set low [expr {$table & ~$positive & $full}]
+  return [list [expr {($low | ($low << $shift)) & $full}] [expr {($high | ($high >> $shift)) & $full}]]
+}
+
+proc derive::tree_cost {tree} {
+  if {[lindex $tree 0] ne "gate"} {
+    return 0
+  }
+  set cost 1
+  foreach child [lrange $tree 2 end] {
+    incr cost [tree_cost $child]
+  }
+  return $cost
+}
+
+proc derive::fuse {tree} {
+  variable kinds
+  lassign $tree kind type first second
+  if {$kind ne "gate" || $type ni {nor2 nand2}} {
+    return $tree
+  }
+  set inner [expr {$type eq "nor2" ? "and2" : "or2"}]
+  set fused [expr {$type eq "nor2" ? "a21oi" : "o21ai"}]
+  if {![dict exists $kinds $fused]} {
+    return $tree
+  }
+  foreach {pair other} [list $first $second $second $first] {
+    if {[lindex $pair 0] eq "gate" && [lindex $pair 1] eq $inner} {
+      return [list gate $fused [lindex $pair 2] [lindex $pair 3] $other]
+    }
+  }
+  return $tree
+}
+
+proc derive::best_tree {table} {
+  variable memo
+  variable projections
+  variable full
+  variable kinds
+  if {[dict exists $memo $table]} {
+    return [dict get $memo $table]
+  }
+  if {$table == 0} {
+    return {constant 0}
+  }
+  if {$table == $full} {
+    return {constant 1}
+  }
+  set index 0
+  foreach projection $projections {
+    if {$table == $projection} {
+      return [list input $index]
+    }
+    if {$table == ($full ^ $projection)} {
+      return [list gate inv [list input $index]]
+    }
+    incr index
+  }
+  set options {}
+  for {set variable 0} {$variable < 6} {incr variable} {
+    lassign [cofactors $table $variable] low high
+    if {$low == $high} {
+      continue
+    }
+    set input [list input $variable]
+    set inverted [list gate inv $input]
+    if {$low == 0} {
+      lappend options [list gate and2 $input [best_tree $high]]
+      lappend options [list gate nor2 $inverted [best_tree [expr {$full ^ $high}]]]
+    }
+    if {$high == 0} {
+      lappend options [list gate nor2 $input [best_tree [expr {$full ^ $low}]]]
+      lappend options [list gate and2 $inverted [best_tree $low]]
+    }
+    if {$high == $full} {
+      lappend options [list gate or2 $input [best_tree $low]]
+      lappend options [list gate nand2 $inverted [best_tree [expr {$full ^ $low}]]]
+    }
+    if {$low == $full} {
+      lappend options [list gate nand2 $input [best_tree [expr {$full ^ $high}]]]
+      lappend options [list gate or2 $inverted [best_tree $high]]
+    }
+    if {$high == ($full ^ $low)} {
+      lappend options [list gate xor2 $input [best_tree $low]]
+    }
+    lappend options [list gate mux2 [best_tree $low] [best_tree $high] $input]
+  }
+  set best ""
+  set best_cost 0
+  foreach option $options {
+    set option [fuse $option]
+    set usable 1
+    foreach used [regexp -all -inline {gate (\w+)} $option] {
+      if {![string match gate* $used] && ![dict exists $kinds $used]} {
+        set usable 0
+      }
+    }
+    if {!$usable} {
+      continue
+    }
+    set cost [tree_cost $option]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $option
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} {
+    error "derive: the spare cell types cannot build the function [format 0x%016llX $table]"
+  }
+  dict set memo $table $best
+  return $best
+}
+
+proc derive::map_table {table} {
+  variable memo [dict create]
+  return [best_tree $table]
+}
+
+# Patch netlist
+# Gates go to derive::gates as {name kind pins}, pins as {net NAME} or
+# {constant VALUE}; A0 nets are named as the database names them.
+proc derive::reset_patch {} {
+  variable role ""
+  variable gates {}
+  variable counter 0
+  variable shared [dict create]
+}
+
+proc derive::new_name {stem} {
+  variable counter
+  incr counter
+  return ${stem}$counter
+}
+
+proc derive::leaf_reference {description} {
+  upvar #0 ::derive::a0 a0
+  switch [lindex $description 0] {
+    a0 {
+      return [list net [dict get $a0(raw) [lindex $description 1]]]
+    }
+    new {
+      return [list net [register_net [lindex $description 1]]]
+    }
+    constant {
+      return [list constant [lindex $description 1]]
+    }
+    piece {
+      return [list net [lindex $description 1]]
+    }
+  }
+}
+
+proc derive::register_net {key} {
+  regexp {^O:(.*)/Q$} $key -> instance
+  return b1_[regsub {\$.*$} $instance {}]
+}
+
+# Gates of a tree; returns the reference that carries its value
+proc derive::emit_tree {tree inputs {output ""}} {
+  variable gates
+  variable shared
+  variable gate_pins
+  variable role
+  switch [lindex $tree 0] {
+    input {
+      return [lindex $inputs [lindex $tree 1]]
+    }
+    constant {
+      return [list constant [lindex $tree 1]]
+    }
+  }
+  set type [lindex $tree 1]
+  set children {}
+  foreach child [lrange $tree 2 end] {
+    lappend children [emit_tree $child $inputs]
+  }
+  if {$type eq "inv" && $output eq "" && [dict exists $shared $children]} {
+    return [dict get $shared $children]
+  }
+  if {$output eq ""} {
+    set output [new_name b1_n]
+  }
+  set pins [dict create]
+  set names [dict get $gate_pins $type]
+  foreach pin [lrange $names 0 end-1] child $children {
+    dict set pins $pin $child
+  }
+  dict set pins [lindex $names end] [list net $output]
+  lappend gates [list [new_name b1_g] $type $pins $role]
+  if {$type eq "inv"} {
+    dict set shared $children [list net $output]
+  }
+  return [list net $output]
+}
+
+# Truth table of a B1 net over the inputs of its piece
+proc derive::piece_table {net variables leaves tables_name} {
+  variable full
+  variable projections
+  upvar $tables_name tables
+  upvar #0 ::derive::b1 b1
+  if {[dict exists $tables $net]} {
+    return [dict get $tables $net]
+  }
+  set position [lsearch -exact $variables $net]
+  if {$position >= 0} {
+    set table [lindex $projections $position]
+    if {[dict exists $leaves $net] && [lindex [dict get $leaves $net] 0] eq "a0" && [lindex [dict get $leaves $net] 2] == 0} {
+      set table [expr {$full ^ $table}]
+    }
+  } elseif {[dict exists $leaves $net] && [lindex [dict get $leaves $net] 0] eq "constant"} {
+    set table [expr {[lindex [dict get $leaves $net] 1] ? $full : 0}]
+  } else {
+    set line [lindex $b1(lines) [dict get $b1(driver) $net]]
+    set slots {}
+    foreach input [lindex $line 2] {
+      lappend slots "\$v($input)" [piece_table $input $variables $leaves tables]
+    }
+    set table [expr {[expr [string map $slots [lindex $line 1]]] & $full}]
+  }
+  dict set tables $net $table
+  return $table
+}
+
+# B1's cells of a patch, collapsed into pieces of up to six inputs and mapped;
+# returns the reference of the root's value, inverted if asked
+proc derive::emit_cone {root lines leaves invert output} {
+  variable piece_inputs
+  variable full
+  upvar #0 ::derive::b1 b1
+  set inside [dict create]
+  foreach index $lines {
+    dict set inside [lindex $b1(lines) $index 0] 0
+  }
+  foreach index $lines {
+    foreach input [lsort -unique [lindex $b1(lines) $index 2]] {
+      if {[dict exists $inside $input]} {
+        dict incr inside $input
+      }
+    }
+  }
+  set roots [dict create $root 1]
+  set support [dict create]
+  foreach index $lines {
+    set line [lindex $b1(lines) $index]
+    set net [lindex $line 0]
+    set inputs [lsort -unique [lindex $line 2]]
+    set own {}
+    foreach input $inputs {
+      if {[dict exists $leaves $input] && [lindex [dict get $leaves $input] 0] eq "constant"} {
+        continue
+      }
+      if {[dict exists $leaves $input] || [dict exists $roots $input]} {
+        lappend own $input
+      } else {
+        lappend own {*}[dict get $support $input]
+      }
+    }
+    set own [lsort -unique $own]
+    if {[llength $own] > $piece_inputs} {
+      set own {}
+      foreach input $inputs {
+        if {[dict exists $leaves $input] && [lindex [dict get $leaves $input] 0] eq "constant"} {
+          continue
+        }
+        if {![dict exists $leaves $input]} {
+          dict set roots $input 1
+        }
+        lappend own $input
+      }
+    }
+    dict set support $net $own
+    if {[dict get $inside $net] > 1} {
+      dict set roots $net 1
+    }
+  }
+  if {![dict exists $support $root]} {
+    return [leaf_reference [dict get $leaves $root]]
+  }
+
+  # Pieces in order, each over leaves and the pieces before it
+  set references [dict create]
+  foreach index $lines {
+    set net [lindex $b1(lines) $index 0]
+    if {![dict exists $roots $net]} {
+      continue
+    }
+    set variables [dict get $support $net]
+    set tables [dict create]
+    set table [piece_table $net $variables $leaves tables]
+    set name ""
+    if {$net == $root} {
+      if {$invert} {
+        set table [expr {$full ^ $table}]
+      }
+      set name $output
+    }
+    set inputs {}
+    foreach variable $variables {
+      if {[dict exists $references $variable]} {
+        lappend inputs [dict get $references $variable]
+      } else {
+        lappend inputs [leaf_reference [dict get $leaves $variable]]
+      }
+    }
+    dict set references $net [emit_tree [map_table $table] $inputs $name]
+  }
+  return [dict get $references $root]
+}
+
+# A function of few signals: the A0 net itself, the new registers and the
+# patch's own inputs, where the required value depends on them alone
+proc derive::small_support {net required care behind leaves} {
+  variable mask
+  variable full
+  variable new_registers
+  upvar #0 ::derive::b1 b1
+  set pool [list [list a0 $net 1]]
+  foreach instance $behind {
+    lappend pool [list new O:$instance/Q]
+  }
+  dict for {leaf description} $leaves {
+    if {[lindex $description 0] eq "a0" && [lindex $description 1] != $net} {
+      lappend pool [list a0 [lindex $description 1] 1]
+    }
+  }
+  set pool [lsort -unique $pool]
+  set signals {}
+  foreach description $pool {
+    if {[lindex $description 0] eq "new"} {
+      lappend signals [value ::derive::b1 [dict get $b1(sources) [lindex $description 1]]]
+    } else {
+      lappend signals [value ::derive::a0 [lindex $description 1]]
+    }
+  }
+  set best {}
+  foreach size {1 2 3 4} {
+    foreach chosen [combinations [llength $pool] $size] {
+      set has_new 0
+      foreach position $chosen {
+        if {[lindex $pool $position 0] eq "new"} {
+          set has_new 1
+        }
+      }
+      if {!$has_new} {
+        continue
+      }
+      set ones 0
+      set function 1
+      for {set row 0} {$row < (1 << $size)} {incr row} {
+        set rows $care
+        set bit 0
+        foreach position $chosen {
+          set signal [lindex $signals $position]
+          set rows [expr {$rows & (($row >> $bit) & 1 ? $signal : ~$signal)}]
+          incr bit
+        }
+        set high [expr {($rows & $required) != 0}]
+        set low [expr {($rows & ~$required & $mask) != 0}]
+        if {$high && $low} {
+          set function 0
+          break
+        }
+        if {$high} {
+          set ones [expr {$ones | (1 << $row)}]
+        }
+      }
+      if {!$function} {
+        continue
+      }
+      # Rows never seen are free; each choice of them is mapped
+      set free {}
+      for {set row 0} {$row < (1 << $size)} {incr row} {
+        set rows $care
+        set bit 0
+        foreach position $chosen {
+          set signal [lindex $signals $position]
+          set rows [expr {$rows & (($row >> $bit) & 1 ? $signal : ~$signal)}]
+          incr bit
+        }
+        if {($rows & $mask) == 0} {
+          lappend free $row
+        }
+      }
+      if {[llength $free] > 4} {
+        continue
+      }
+      for {set fill 0} {$fill < (1 << [llength $free])} {incr fill} {
+        set table 0
+        set rows $ones
+        set bit 0
+        foreach row $free {
+          if {($fill >> $bit) & 1} {
+            set rows [expr {$rows | (1 << $row)}]
+          }
+          incr bit
+        }
+        for {set row 0} {$row < 64} {incr row} {
+          if {($rows >> ($row % (1 << $size))) & 1} {
+            set table [expr {$table | (1 << $row)}]
+          }
+        }
+        set tree [map_table $table]
+        set cost [tree_cost $tree]
+        if {![llength $best] || $cost < [lindex $best 0]} {
+          set best [list $cost $tree [lmap position $chosen {lindex $pool $position}]]
+        }
+      }
+    }
+    if {[llength $best]} {
+      return $best
+    }
+  }
+  return {}
+}
+
+proc derive::combinations {count size {start 0}} {
+  if {$size == 0} {
+    return {{}}
+  }
+  set result {}
+  for {set first $start} {$first <= $count - $size} {incr first} {
+    foreach rest [combinations $count [expr {$size - 1}] [expr {$first + 1}]] {
+      lappend result [concat $first $rest]
+    }
+  }
+  return $result
+}
+
+# The patch: rectification gates with their output nets, and the new
+# registers with the reference of their next state
+proc derive::build {result} {
+  variable gates
+  variable shared
+  variable counter
+  variable role
+  upvar #0 ::derive::a0 a0
+  reset_patch
+  lassign $result rectifications next_states
+  set outputs {}
+  foreach rectification $rectifications {
+    lassign $rectification net b1_net polarity lines leaves required care behind
+    set output [new_name b1_fix]
+    set role gate:[join [lmap instance $behind {regsub {\$.*$} $instance {}}] +]
+    set before [list $gates $shared $counter]
+    emit_cone $b1_net $lines $leaves [expr {!$polarity}] $output
+    set cone_cost [expr {[llength $gates] - [llength [lindex $before 0]]}]
+    set small [small_support $net $required $care $behind $leaves]
+    if {[llength $small] && [lindex $small 0] < $cone_cost} {
+      lassign $before gates shared counter
+      lassign $small cost tree pool
+      emit_tree $tree [lmap description $pool {leaf_reference $description}] $output
+      puts "eco_b1: [dict get $a0(names) $net] takes [lindex $small 0] gates over [llength $pool] signals, in place of $cone_cost from B1's cells"
+    } else {
+      puts "eco_b1: [dict get $a0(names) $net] takes $cone_cost gates from B1's cells"
+    }
+    lappend outputs $output $net
+  }
+  set flops {}
+  foreach next_state $next_states {
+    lassign $next_state instance d_net q_net lines leaves
+    set role next:[regsub {\$.*$} $instance {}]
+    set before [llength $gates]
+    set reference [emit_cone $d_net $lines $leaves 0 ""]
+    puts "eco_b1: next state of $instance takes [expr {[llength $gates] - $before}] gates"
+    lappend flops [list [regsub {\$.*$} $instance {}] $reference [register_net O:$instance/Q]]
+  }
+  return [list $gates $outputs $flops]
+}
+
+# Delta of B1
+# The scan outputs are left out: B1's RTL ties them low and A0's chains drive them.
+set derive::kinds [dict create]
+foreach master $spare_logic {
+  dict set derive::kinds [regsub {^sky130_fd_sc_hd__(\w+)_\d+$} $master {\1}] $master
+}
+derive::model_from_block ::derive::a0 $block
+derive::model_from_verilog ::derive::b1 $b1_netlist
+puts "eco_b1: A0 has [llength $derive::a0(lines)] logic cells and [dict size $derive::a0(endpoints)] endpoints,\
+  B1 [llength $derive::b1(lines)] and [dict size $derive::b1(endpoints)]"
+derive::compile ::derive::a0
+derive::compile ::derive::b1
+expr {srand(1)}
+set new_registers [derive::find_new_registers]
+derive::make_values [derive::guide_cubes $derive::new_nets 64]
+derive::simulate ::derive::a0
+derive::simulate ::derive::b1
+derive::index_a0
+lassign [derive::build [derive::analyse]] patch_gates patch_outputs patch_flops
+
+# The patch in the form of a delta netlist: input ports are A0 nets, each
+# output port a new net with the A0 pins that move onto it, wires new nets
+set delta_ports [dict create core_clk {input {}}]
+set delta_wires {}
+set delta_instances {}
+set delta_roles [dict create]
+set new_nets [dict create]
+foreach gate $patch_gates {
+  lassign $gate name type pins role
+  dict for {pin reference} $pins {
+    if {[lindex [dict get $derive::gate_pins $type] end] eq $pin} {
+      dict set new_nets [lindex $reference 1] 1
+    }
+  }
+}
+foreach flop $patch_flops {
+  dict set new_nets [lindex $flop 2] 1
+}
+proc note_reference {reference} {
+  if {[lindex $reference 0] eq "net" && ![dict exists $::new_nets [lindex $reference 1]]} {
+    dict set ::delta_ports [lindex $reference 1] {input {}}
+  }
+}
+foreach gate $patch_gates {
+  lassign $gate name type pins role
+  dict for {pin reference} $pins {
+    note_reference $reference
+  }
+  lappend delta_instances [list $name [dict get $derive::kinds $type] $pins]
+  dict set delta_roles $name $role
+}
+foreach flop $patch_flops {
+  lassign $flop name reference q_net
+  note_reference $reference
+  lappend delta_instances [list $name $spare_flop [dict create CLK {net core_clk} D $reference Q [list net $q_net]]]
+  dict set delta_roles $name register:$name
+}
+
+# Loads that move: every input pin of the mended A0 net but scan pins
+foreach {output id} $patch_outputs {
+  set net [$block findNet [dict get $derive::a0(raw) $id]]
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      error "eco_b1: A0 net [$net getName] to be mended drives port [$bterm getName]"
+    }
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {SCD SCE}} {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  dict set delta_ports $output [list output [dict create loads $loads]]
+}
+dict for {name flag} $new_nets {
+  if {![dict exists $delta_ports $name]} {
+    lappend delta_wires $name
+  }
+}
+set delta_module htp_core_b1_delta
+puts "eco_b1: delta of [llength $delta_instances] cells, [dict size $delta_ports] ports, [llength $delta_wires] wires"
+
+# Delta netlist for review
+proc verilog_name {name} {
+  set name [string map {\\ ""} $name]
+  return [expr {[regexp {^[A-Za-z_][A-Za-z0-9_]*$} $name] ? $name : "\\$name "}]
+}
+proc verilog_connection {reference} {
+  switch [lindex $reference 0] {
+    net {return [verilog_name [lindex $reference 1]]}
+    constant {return "1'b[lindex $reference 1]"}
+  }
+  return ""
+}
+set channel [open $flow_dir/reports/eco_b1_delta.v w]
+puts $channel "// Generated by flow/eco_b1.tcl from $b1_netlist against $a0_dir/6_final.odb; the ECO stage writes it again"
+set declarations {}
+dict for {name port} $delta_ports {
+  lassign $port direction attributes
+  if {[dict exists $attributes loads]} {
+    lappend declarations "  (* loads = \"[string map {\\ ""} [dict get $attributes loads]]\" *)\n  $direction [verilog_name $name]"
+  } else {
+    lappend declarations "  $direction [verilog_name $name]"
+  }
+}
+puts $channel "module $delta_module (\n[join $declarations ",\n"]\n);"
+foreach name $delta_wires {
+  puts $channel "  wire [verilog_name $name];"
+}
+foreach instance $delta_instances {
+  lassign $instance name master pins
+  set connections {}
+  dict for {pin reference} $pins {
+    lappend connections ".$pin\([verilog_connection $reference]\)"
+  }
+  puts $channel "  // [dict get $delta_roles $name]\n  $master [verilog_name $name] ([join $connections {, }]);"
+}
+puts $channel "endmodule"
+close $channel
+
+# Database names
+# Flattened names keep their brackets escaped in the database, while a port's
+# bus bit does not.
+proc find_net {name} {
+  foreach candidate [list [string map {[ \\[ ] \\]} $name] $name] {
+    set net [$::block findNet $candidate]
+    if {$net ne "NULL"} {
+      return $net
+    }
+  }
+  return NULL
+}
+
+proc find_inst {name} {
+  foreach candidate [list [string map {[ \\[ ] \\]} $name] $name] {
+    set inst [$::block findInst $candidate]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
+  }
+  return NULL
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Spare cells by master, with their group's prefix
+# Names are the group's prefix, then flop_N or the cell's kind and copy.
+set spare_masters [concat $spare_logic [list $spare_flop]]
+set spares [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni $spare_masters} {
+    continue
+  }
+  set suffix [expr {$master eq $spare_flop ? "flop" : [regsub {^sky130_fd_sc_hd__} $master {}]}]
+  if {![regexp "^(spare_.+)_${suffix}_\\d+\$" [$inst getName] -> prefix]} {
+    continue
+  }
+  set tie_net [$block findNet ${prefix}_tie_low]
+  if {$tie_net eq "NULL"} {
+    error "eco_b1: spare [$inst getName] has no tie net ${prefix}_tie_low"
+  }
+
+  # Unused: every data input on the group's tie net, and a logic cell's output free
+  set unused 1
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [$mterm getName]
+    if {$master eq $spare_flop} {
+      if {$pin eq "D" && [$iterm getNet] ne $tie_net} {
+        set unused 0
+      }
+    } elseif {[$mterm getIoType] eq "INPUT" && [$iterm getNet] ne $tie_net} {
+      set unused 0
+    } elseif {[$mterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getITermCount] > 1} {
+      set unused 0
+    }
+  }
+  if {$unused} {
+    dict lappend spares $master [list $inst $prefix {*}[center $inst]]
+  }
+}
+foreach master $spare_masters {
+  set count [expr {[dict exists $spares $master] ? [llength [dict get $spares $master]] : 0}]
+  puts "eco_b1: $count unused $master"
+}
+
+# Choice of spare cells for the delta, run again when an input moves to another A0 net
+proc choose_spares {} {
+  global net_kind drivers readers moved_loads anchors neighbours chosen used waiting
+  global net_points net_members net_weight instance_by_name cone instance_nets first_length chosen_length pass
+  global delta_ports delta_wires delta_instances spares spare_masters spare_flop block dbu
+  # Delta nets: input ports are A0 nets, outputs and wires are new
+  set net_kind [dict create]
+  dict for {name port} $delta_ports {
+    lassign $port direction attributes
+    switch -- $direction {
+      input {
+        if {[find_net $name] eq "NULL"} {
+          error "eco_b1: input port $name is no net of A0"
+        }
+        dict set net_kind $name a0
+      }
+      output {
+        if {[find_net $name] ne "NULL"} {
+          error "eco_b1: output port $name is a net of A0 already; an output names a new net"
+        }
+        if {![dict exists $attributes loads] || [string trim [dict get $attributes loads]] eq ""} {
+          error "eco_b1: output port $name has no loads attribute"
+        }
+        dict set net_kind $name new
+      }
+      default {
+        error "eco_b1: port $name is an $direction"
+      }
+    }
+  }
+  foreach name $delta_wires {
+    if {[dict exists $net_kind $name]} {
+      error "eco_b1: wire $name is a port too"
+    }
+    if {[find_net $name] ne "NULL"} {
+      error "eco_b1: wire $name is a net of A0 already"
+    }
+    dict set net_kind $name new
+  }
+
+  # Drivers and loads of each delta net
+  set drivers [dict create]
+  set readers [dict create]
+  foreach instance $delta_instances {
+    lassign $instance name master pins
+    if {$master ni $spare_masters} {
+      error "eco_b1: instance $name is a $master, which no spare group holds"
+    }
+    set mmaster [[ord::get_db] findMaster $master]
+    dict for {pin connection} $pins {
+      set mterm [$mmaster findMTerm $pin]
+      if {$mterm eq "NULL"} {
+        error "eco_b1: instance $name: $master has no pin $pin"
+      }
+      lassign $connection kind value
+      if {$kind ne "net"} {
+        continue
+      }
+      if {![dict exists $net_kind $value]} {
+        error "eco_b1: instance $name: net $value is not declared"
+      }
+      if {[$mterm getIoType] eq "OUTPUT"} {
+        if {[dict exists $drivers $value]} {
+          error "eco_b1: net $value has two drivers"
+        }
+        if {[dict get $net_kind $value] eq "a0"} {
+          error "eco_b1: instance $name drives A0 net $value"
+        }
+        dict set drivers $value [list $name $pin]
+      } elseif {$pin ni {CLK SCD SCE} || $master ne $spare_flop} {
+        if {[dict get $net_kind $value] eq "a0" && [[find_net $value] getSigType] eq "CLOCK"} {
+          error "eco_b1: instance $name reads clock net $value, which stays as built"
+        }
+        dict lappend readers $value [list $name $pin]
+      }
+    }
+  }
+  dict for {name kind} $net_kind {
+    if {$kind eq "new" && ![dict exists $drivers $name]} {
+      error "eco_b1: new net $name has no driver"
+    }
+  }
+
+  # A0 pins that move, by output port
+  set moved_loads [dict create]
+  set anchors [dict create]
+  dict for {name port} $delta_ports {
+    lassign $port direction attributes
+    if {$direction ne "output"} {
+      continue
+    }
+    set pins {}
+    foreach item [dict get $attributes loads] {
+      if {[regexp {^(.*)/([^/]+)$} $item -> inst_name pin]} {
+        set inst [find_inst $inst_name]
+        if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+          error "eco_b1: load $item of $name is no pin of A0"
+        }
+        lappend pins [$inst findITerm $pin]
+      } else {
+        set net [find_net $item]
+        if {$net eq "NULL"} {
+          error "eco_b1: load $item of $name is neither a pin nor a net of A0"
+        }
+        if {[$net getBTermCount] > 0 && [[lindex [$net getBTerms] 0] getIoType] eq "OUTPUT"} {
+          error "eco_b1: net $item drives a port, which stays on its net"
+        }
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend pins $iterm
+          }
+        }
+      }
+    }
+    foreach iterm $pins {
+      if {![$iterm isInputSignal]} {
+        error "eco_b1: load [pin_name $iterm] of $name is no input"
+      }
+      if {[string match spare_* [[$iterm getInst] getName]]} {
+        error "eco_b1: load [pin_name $iterm] of $name is a spare cell's pin"
+      }
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || ([$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK")} {
+        error "eco_b1: load [pin_name $iterm] of $name is on the clock tree, which stays as built"
+      }
+      set key [pin_name $iterm]
+      if {[dict exists $moved_loads $key]} {
+        error "eco_b1: load $key is named twice"
+      }
+      dict set moved_loads $key [list $iterm $name]
+    }
+    set driver_instance [lindex [dict get $drivers $name] 0]
+    foreach iterm $pins {
+      dict lappend anchors $driver_instance [center [$iterm getInst]]
+    }
+  }
+
+  # Points that pull each delta instance: the A0 drivers it reads and the loads it takes
+  foreach instance $delta_instances {
+    lassign $instance name master pins
+    dict for {pin connection} $pins {
+      lassign $connection kind value
+      if {$kind ne "net" || [dict get $net_kind $value] ne "a0" || ($master eq $spare_flop && $pin in {CLK SCD SCE})} {
+        continue
+      }
+      set net [find_net $value]
+      set point ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set point [center [$iterm getInst]]
+        }
+      }
+      if {$point eq ""} {
+        foreach bterm [$net getBTerms] {
+          set box [$bterm getBBox]
+          set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+      }
+      if {$point ne ""} {
+        dict lappend anchors $name $point
+      }
+    }
+  }
+
+  # Delta instances that share a net
+  set neighbours [dict create]
+  dict for {net driver} $drivers {
+    set members [list [lindex $driver 0]]
+    if {[dict exists $readers $net]} {
+      foreach reader [dict get $readers $net] {
+        lappend members [lindex $reader 0]
+      }
+    }
+    foreach first $members {
+      foreach second $members {
+        if {$first ne $second} {
+          dict lappend neighbours $first $second
+        }
+      }
+    }
+  }
+
+  # Choice of spares
+  # Instances with the most fixed points go first, each to the unused spare of its
+  # master nearest to the mean of its points and of the spares already chosen for
+  # its neighbours.
+  set chosen [dict create]
+  set used [dict create]
+  set waiting [lsort -command {apply {{a b} {
+    set count_a [expr {[dict exists $::anchors [lindex $a 0]] ? [llength [dict get $::anchors [lindex $a 0]]] : 0}]
+    set count_b [expr {[dict exists $::anchors [lindex $b 0]] ? [llength [dict get $::anchors [lindex $b 0]]] : 0}]
+    return [expr {$count_b - $count_a}]
+  }}} $delta_instances]
+  while {[llength $waiting]} {
+    set progress 0
+    set later {}
+    foreach instance $waiting {
+      lassign $instance name master pins
+      set points [expr {[dict exists $anchors $name] ? [dict get $anchors $name] : {}}]
+      if {[dict exists $neighbours $name]} {
+        foreach other [lsort -unique [dict get $neighbours $name]] {
+          if {[dict exists $chosen $other]} {
+            lappend points [lrange [dict get $chosen $other] 2 3]
+          }
+        }
+      }
+      if {![llength $points]} {
+        lappend later $instance
+        continue
+      }
+      set x 0.0
+      set y 0.0
+      foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+      }
+      set x [expr {$x / [llength $points]}]
+      set y [expr {$y / [llength $points]}]
+      set best ""
+      set best_distance inf
+      foreach spare [expr {[dict exists $spares $master] ? [dict get $spares $master] : {}}] {
+        lassign $spare inst prefix spare_x spare_y
+        if {[dict exists $used [$inst getName]]} {
+          continue
+        }
+        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+        if {$distance < $best_distance} {
+          set best $spare
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} {
+        error "eco_b1: no unused $master is left for instance $name"
+      }
+      dict set used [[lindex $best 0] getName] $name
+      dict set chosen $name $best
+      set progress 1
+    }
+    if {!$progress} {
+      error "eco_b1: instances [lmap item $later {lindex $item 0}] reach no A0 net"
+    }
+    set waiting $later
+  }
+
+  # Improvement of the choice
+  # Each instance in turn moves to the unused spare of its master that most
+  # shortens the weighted half-perimeter of its nets, until no move gains.
+  set net_points [dict create]
+  set net_members [dict create]
+  dict for {name kind} $net_kind {
+    dict set net_points $name {}
+    dict set net_members $name {}
+  }
+  foreach instance $delta_instances {
+    lassign $instance name master pins
+    dict for {pin connection} $pins {
+      lassign $connection kind value
+      if {$kind eq "net" && !($master eq $spare_flop && $pin in {CLK SCD SCE})} {
+        dict lappend net_members $value $name
+      }
+    }
+  }
+  dict for {name kind} $net_kind {
+    if {$kind eq "a0"} {
+      set net [find_net $name]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          dict lappend net_points $name [center [$iterm getInst]]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        dict lappend net_points $name [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+  }
+  dict for {key entry} $moved_loads {
+    dict lappend net_points [lindex $entry 1] [center [[lindex $entry 0] getInst]]
+  }
+  # Nets in the combinational fan-in of the outputs, back to the delta's flops,
+  # lengthen A0 paths that met timing without them, so they weigh four times.
+  set net_weight [dict create]
+  dict for {name kind} $net_kind {
+    dict set net_weight $name 1
+  }
+  set instance_by_name [dict create]
+  foreach instance $delta_instances {
+    dict set instance_by_name [lindex $instance 0] $instance
+  }
+  set cone [dict keys [dict filter $delta_ports script {name port} {expr {[lindex $port 0] eq "output"}}]]
+  while {[llength $cone]} {
+    set name [lindex $cone 0]
+    set cone [lrange $cone 1 end]
+    if {[dict get $net_weight $name] > 1} {
+      continue
+    }
+    dict set net_weight $name 4
+    if {![dict exists $drivers $name]} {
+      continue
+    }
+    lassign [dict get $instance_by_name [lindex [dict get $drivers $name] 0]] driver master pins
+    if {$master eq $spare_flop} {
+      continue
+    }
+    dict for {pin connection} $pins {
+      lassign $connection kind value
+      if {$kind eq "net" && $pin ne [lindex [dict get $drivers $name] 1]} {
+        lappend cone $value
+      }
+    }
+  }
+
+  proc net_length {name} {
+    set points [dict get $::net_points $name]
+    foreach member [lsort -unique [dict get $::net_members $name]] {
+      lappend points [lrange [dict get $::chosen $member] 2 3]
+    }
+    if {[llength $points] < 2} {
+      return 0
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  }
+  set instance_nets [dict create]
+  dict for {name members} $net_members {
+    foreach member [lsort -unique $members] {
+      dict lappend instance_nets $member $name
+    }
+  }
+  proc delta_length {} {
+    set length 0
+    dict for {name members} $::net_members {
+      incr length [net_length $name]
+    }
+    return [expr {double($length) / $::dbu}]
+  }
+  set first_length [delta_length]
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set gained 0
+    foreach instance $delta_instances {
+      lassign $instance name master pins
+      set nets [expr {[dict exists $instance_nets $name] ? [dict get $instance_nets $name] : {}}]
+      set current [dict get $chosen $name]
+      set best $current
+      set best_length 0
+      foreach net $nets {
+        incr best_length [expr {[dict get $net_weight $net] * [net_length $net]}]
+      }
+      foreach spare [dict get $spares $master] {
+        if {[dict exists $used [[lindex $spare 0] getName]]} {
+          continue
+        }
+        dict set chosen $name $spare
+        set length 0
+        foreach net $nets {
+          incr length [expr {[dict get $net_weight $net] * [net_length $net]}]
+        }
+        if {$length < $best_length} {
+          set best $spare
+          set best_length $length
+        }
+      }
+      dict set chosen $name $best
+      if {$best ne $current} {
+        dict unset used [[lindex $current 0] getName]
+        dict set used [[lindex $best 0] getName] $name
+        set gained 1
+      }
+    }
+    if {!$gained} {
+      break
+    }
+  }
+  set chosen_length [delta_length]
+  puts [format "eco_b1: half-perimeter of the delta's nets %.0f um at the nearest spares, %.0f um after %d passes" \
+    $first_length $chosen_length $pass]
+}
+choose_spares
+
+# Inputs that have equal A0 nets take the one whose pins lie nearest to the
+# spare cells that read it, and the choice is made again once.
+proc pin_points {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    lappend points [center [$iterm getInst]]
+  }
+  return $points
+}
+set renamed {}
+dict for {name port} $delta_ports {
+  if {[lindex $port 0] ne "input" || $name eq "core_clk" || ![dict exists $readers $name]} {
+    continue
+  }
+  set id [dict get $derive::a0(ids) [derive::plain $name]]
+  if {![dict exists $derive::alternatives $id]} {
+    continue
+  }
+  set best $name
+  set best_cost inf
+  foreach alternative [dict get $derive::alternatives $id] {
+    if {[dict exists $derive::excluded_all $alternative]} {
+      continue
+    }
+    set candidate [dict get $derive::a0(raw) $alternative]
+    set points [pin_points [$block findNet $candidate]]
+    set cost 0
+    foreach reader [dict get $readers $name] {
+      lassign [lrange [dict get $chosen [lindex $reader 0]] 2 3] x y
+      set nearest inf
+      foreach point $points {
+        set nearest [expr {min($nearest, abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y))}]
+      }
+      set cost [expr {$cost + $nearest}]
+    }
+    if {$cost < $best_cost || ($cost == $best_cost && $candidate eq $name)} {
+      set best $candidate
+      set best_cost $cost
+    }
+  }
+  if {$best ne $name} {
+    lappend renamed $name $best
+  }
+}
+if {[llength $renamed]} {
+  foreach {old new} $renamed {
+    puts "eco_b1: input [derive::plain $old] is read from the equal net [derive::plain $new]"
+    dict unset delta_ports $old
+    dict set delta_ports $new {input {}}
+  }
+  set delta_instances [lmap instance $delta_instances {
+    lassign $instance name master pins
+    dict for {pin reference} $pins {
+      foreach {old new} $renamed {
+        if {$reference eq [list net $old]} {
+          dict set pins $pin [list net $new]
+        }
+      }
+    }
+    list $name $master $pins
+  }]
+  choose_spares
+}
+
+# State before the edit, for the checks at the end
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [pin_name $iterm]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
+# Edit
+# Spare cells, their tie nets and some A0 cells are dont_touch, which forbids a
+# connection change; each is released for its edit and held again after it.
+global_route -start_incremental
+set released_cells {}
+set released_nets {}
+proc release {object kind} {
+  if {[$object isDoNotTouch]} {
+    $object setDoNotTouch 0
+    lappend ::released_$kind $object
+  }
+}
+set touched [dict create]
+proc touch {net} {
+  if {$net ne "NULL"} {
+    dict set ::touched [$net getName] 1
+  }
+}
+
+# New nets; a spare flop's output keeps the net that carries its scan chain on
+set db_nets [dict create]
+dict for {name kind} $net_kind {
+  if {$kind eq "a0"} {
+    dict set db_nets $name [find_net $name]
+    continue
+  }
+  lassign [dict get $drivers $name] driver_instance driver_pin
+  set spare_inst [lindex [dict get $chosen $driver_instance] 0]
+  set current [[$spare_inst findITerm $driver_pin] getNet]
+  if {$current ne "NULL"} {
+    dict set db_nets $name $current
+  } else {
+    dict set db_nets $name [odb::dbNet_create $block [string map {[ \\[ ] \\]} $name]]
+  }
+}
+
+set log_lines {}
+foreach instance $delta_instances {
+  lassign $instance name master pins
+  lassign [dict get $chosen $name] spare_inst prefix
+  release $spare_inst cells
+  set tie_net [$block findNet ${prefix}_tie_low]
+  release $tie_net nets
+  touch $tie_net
+  set described {}
+  dict for {pin connection} $pins {
+    lassign $connection kind value
+    set iterm [$spare_inst findITerm $pin]
+    if {$master eq $spare_flop && $pin in {CLK SCD SCE}} {
+      # Clock and scan stay as A0 built them
+      if {$pin eq "CLK" && !($kind eq "net" && $value eq "core_clk")} {
+        error "eco_b1: instance $name: a spare flop's CLK stays on its core_clk leaf"
+      }
+      continue
+    }
+    if {$kind eq "none"} {
+      continue
+    }
+    if {$kind eq "constant" && $value == 0} {
+      if {[$iterm getNet] ne $tie_net} {
+        error "eco_b1: [pin_name $iterm] is not on its tie net"
+      }
+      lappend described "$pin=0"
+      continue
+    }
+    if {$kind eq "constant"} {
+      set net [$block findNet ${prefix}_tie_high]
+      if {$net eq "NULL"} {
+        set tie [$block findInst ${prefix}_tie]
+        release $tie cells
+        set net [odb::dbNet_create $block ${prefix}_tie_high]
+        [$tie findITerm HI] connect $net
+      }
+      lappend described "$pin=1"
+    } else {
+      set net [dict get $db_nets $value]
+      lappend described "$pin=[$net getName]"
+    }
+    release $net nets
+    touch [$iterm getNet]
+    touch $net
+    if {[$iterm getNet] ne $net} {
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+      $iterm connect $net
+    }
+  }
+  lappend log_lines "spare [$spare_inst getName] $master $name [dict get $delta_roles $name] [join $described { }]"
+}
+
+# Loads that move onto the delta's outputs
+dict for {key entry} $moved_loads {
+  lassign $entry iterm port
+  set old [$iterm getNet]
+  set new [dict get $db_nets $port]
+  release [$iterm getInst] cells
+  if {$old ne "NULL"} {
+    release $old nets
+    touch $old
+    $iterm disconnect
+  }
+  release $new nets
+  touch $new
+  $iterm connect $new
+  lappend log_lines "load $key [expr {$old eq "NULL" ? "-" : [$old getName]}] [$new getName]"
+}
+dict for {name net} $db_nets {
+  lappend log_lines "net $name [$net getName]"
+}
+
+# Slew of the touched nets
+# A spare flop, or an A0 cell far from the spare cells it now drives, can meet
+# a long new wire.  Where a spare input on a touched net sees more than this
+# slew on placement estimates, a chain of unused spare and2 cells, both inputs
+# on the net before, takes over the spare inputs.  The way from the pin of the
+# net nearest to those inputs is cut into even stretches of at most
+# buffer_reach; a way shorter than that gets one cell at the pin.
+set repair_slew 1.0
+set buffer_reach 350.0
+set buffer_master [dict get $derive::kinds and2]
+set buffers 0
+
+# An unused spare and2 near a point, with its inputs on a net; returns its output net
+proc spare_buffer {input x y role} {
+  global spares used block buffer_master buffers log_lines dbu
+  set best ""
+  set best_distance inf
+  foreach spare [dict get $spares $buffer_master] {
+    lassign $spare inst prefix spare_x spare_y
+    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+    if {![dict exists $used [$inst getName]] && $distance < $best_distance} {
+      set best $spare
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "eco_b1: no unused $buffer_master is left for a buffer"
+  }
+  lassign $best inst prefix
+  set name b1_buffer[incr buffers]
+  dict set used [$inst getName] $name
+  release $inst cells
+  set tie_net [$block findNet ${prefix}_tie_low]
+  release $tie_net nets
+  touch $tie_net
+  set output [odb::dbNet_create $block $name]
+  foreach pin {A B} {
+    [$inst findITerm $pin] disconnect
+    [$inst findITerm $pin] connect $input
+  }
+  [$inst findITerm X] connect $output
+  touch $input
+  touch $output
+  lappend log_lines "spare [$inst getName] $buffer_master $name buffer:$role A=[$input getName] B=[$input getName] X=$name"
+  return $output
+}
+
+estimate_parasitics -placement
+foreach name [lsort [dict keys $touched]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [string match *_tie_* $name]} {
+    continue
+  }
+  set spare_pins {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [dict exists $used [$inst getName]] && [[$iterm getMTerm] getName] ni {SCD SCE}} {
+      lappend spare_pins $iterm
+      set pin [get_pins -quiet [pin_name $iterm]]
+      if {[llength $pin]} {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+  }
+  if {![llength $spare_pins] || $worst <= $repair_slew} {
+    continue
+  }
+  set load_x 0.0
+  set load_y 0.0
+  foreach iterm $spare_pins {
+    lassign [center [$iterm getInst]] pin_x pin_y
+    set load_x [expr {$load_x + $pin_x / double([llength $spare_pins])}]
+    set load_y [expr {$load_y + $pin_y / double([llength $spare_pins])}]
+  }
+  set tap_distance inf
+  foreach iterm [$net getITerms] {
+    if {[lsearch -exact $spare_pins $iterm] >= 0} {
+      continue
+    }
+    lassign [center [$iterm getInst]] pin_x pin_y
+    if {abs($pin_x - $load_x) + abs($pin_y - $load_y) < $tap_distance} {
+      set tap_distance [expr {abs($pin_x - $load_x) + abs($pin_y - $load_y)}]
+      set tap_x $pin_x
+      set tap_y $pin_y
+    }
+  }
+  set stretches [expr {max(1, int(ceil($tap_distance / $dbu / $buffer_reach)))}]
+  set count [expr {max(1, $stretches - 1)}]
+  set input $net
+  for {set index 1} {$index <= $count} {incr index} {
+    set share [expr {$stretches == 1 ? 0.0 : double($index) / $stretches}]
+    set input [spare_buffer $input [expr {$tap_x + ($load_x - $tap_x) * $share}] \
+      [expr {$tap_y + ($load_y - $tap_y) * $share}] [derive::plain $name]]
+  }
+  foreach iterm $spare_pins {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  puts [format "eco_b1: net %s, %.2f ns at %d spare inputs, %d buffers over %.0f um" \
+    [derive::plain $name] $worst [llength $spare_pins] $count [expr {$tap_distance / double($dbu)}]]
+}
+
+# Function of the edited database
+# It is modelled again and simulated against B1 on new values, with each spare
+# flop that became a register taking that register's values; every endpoint
+# must agree before anything is routed.
+set aliases [dict create]
+set endpoint_aliases [dict create]
+foreach instance $delta_instances {
+  lassign $instance name master pins
+  if {$master ne $spare_flop} {
+    continue
+  }
+  set spare_name [derive::plain [[lindex [dict get $chosen $name] 0] getName]]
+  foreach register $new_registers {
+    if {[regsub {\$.*$} $register {}] eq $name} {
+      dict set aliases O:$spare_name/Q O:$register/Q
+      dict set endpoint_aliases E:$register/D E:$spare_name/D
+    }
+  }
+}
+array unset derive::a0_values
+derive::model_from_block ::derive::edited $block
+derive::compile ::derive::edited
+expr {srand(2)}
+derive::make_values [derive::guide_cubes $derive::new_nets 64]
+derive::simulate ::derive::edited $aliases
+derive::simulate ::derive::b1
+set compared 0
+set differing {}
+dict for {key b1_net} $derive::b1(endpoints) {
+  if {[string match E:port:scan_out* $key]} {
+    continue
+  }
+  set edited_key [expr {[dict exists $endpoint_aliases $key] ? [dict get $endpoint_aliases $key] : $key}]
+  if {![dict exists $derive::edited(endpoints) $edited_key]} {
+    lappend differing "$key (missing)"
+    continue
+  }
+  incr compared
+  if {[derive::value ::derive::edited [dict get $derive::edited(endpoints) $edited_key]] != [derive::value ::derive::b1 $b1_net]} {
+    lappend differing $key
+  }
+}
+puts "eco_b1: edited database against B1 on $derive::width new vectors: $compared endpoints compared, [llength $differing] differ"
+if {[llength $differing]} {
+  error "eco_b1: the edited database differs from B1 at [llength $differing] endpoints, such as [lrange $differing 0 4]"
+}
+
+# Old wires of every touched net go; the router lays them again
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco_b1: [dict size $touched] nets touched, $rerouted of them had wires"
+global_route -end_incremental -allow_congestion
+
+# Detailed route
+# Antennas are cured with metal bridges alone, since a diode or repeater would
+# be a new cell.
+set drc_report $flow_dir/reports/eco_b1_drc.rpt
+file delete $drc_report
+set start [clock seconds]
+detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -bridge_antennas
+set route_seconds [expr {[clock seconds] - $start}]
+set markers 0
+if {[file exists $drc_report]} {
+  set channel [open $drc_report]
+  set markers [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+}
+set antennas [check_antennas -report_file $flow_dir/reports/eco_b1_antenna.rpt]
+set channel [open $flow_dir/reports/eco_b1_antenna.rpt]
+set touched_antennas 0
+foreach {all name} [regexp -all -inline -line {^Net: (\S+)} [read $channel]] {
+  if {[dict exists $touched $name]} {
+    incr touched_antennas
+  }
+}
+close $channel
+
+foreach object $released_cells {
+  $object setDoNotTouch 1
+}
+foreach object $released_nets {
+  $object setDoNotTouch 1
+}
+
+# Checks of the metal-only rule
+# No cell may be added, moved, resized or removed, and only touched nets may
+# have other pins than in A0.
+set cell_changes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    lappend cell_changes "added $name"
+  } elseif {[dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    lappend cell_changes "changed $name"
+  }
+  dict unset cells_before $name
+}
+foreach name [dict keys $cells_before] {
+  lappend cell_changes "removed $name"
+}
+set net_changes {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $touched $name]} {
+    continue
+  }
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    lappend net_changes $name
+  }
+}
+
+# Result
+set log [open $flow_dir/reports/eco_b1_spares.txt w]
+puts $log "# Generated by flow/eco_b1.tcl: the spare cells of revision B1 (spare, load and net lines)"
+puts $log "delta $flow_dir/reports/eco_b1_delta.v from $b1_netlist"
+foreach line $log_lines {
+  puts $log $line
+}
+close $log
+
+set summary [open $flow_dir/reports/eco_summary.txt w]
+puts $summary "stage eco_b1"
+puts $summary "delta_instances [llength $delta_instances]"
+puts $summary "endpoints_checked $compared"
+puts $summary "spares_used [dict size $used]"
+puts $summary [format "delta_half_perimeter_um %.0f" $chosen_length]
+puts $summary "loads_moved [dict size $moved_loads]"
+puts $summary "nets_touched [dict size $touched]"
+puts $summary "nets_rerouted $rerouted"
+puts $summary "detailed_route_seconds $route_seconds"
+puts $summary "drc_report $drc_report"
+puts $summary "detailed_route_violations $markers"
+puts $summary "antennas_routed $antennas"
+puts $summary "antennas_on_touched_nets $touched_antennas"
+puts $summary "cells_changed [llength $cell_changes]"
+puts $summary "other_nets_changed [llength $net_changes]"
+close $summary
+puts [exec cat $flow_dir/reports/eco_summary.txt]
+
+# Only an edit within the spare cells leaves a database
+if {[llength $cell_changes] || [llength $net_changes]} {
+  error "eco_b1: the edit went beyond the spare cells: [lrange $cell_changes 0 4] [lrange $net_changes 0 4]"
+}
+write_db $flow_dir/5_eco.odb
