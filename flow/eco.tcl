@@ -109,154 +109,165 @@ set drc_report $flow_dir/reports/route_drc.rpt
 set markers [drc_markers $drc_report]
 set antennas [check_antennas -report_file $flow_dir/reports/eco_antenna.rpt]
 set slack [worst_scene_slack]
-set kept_round 0
 
-# Cells and net pins before the repair
-# Fill comes out first so that new and resized cells find room.
-# remove_fillers keeps the decaps that fill placed, which are no spacers.
-remove_fillers
-foreach inst [$block getInsts] {
-  if {[string match FILLER_* [$inst getName]]} {
-    odb::dbInst_destroy $inst
-  }
-}
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
-}
-
-# Repair on the extracted wires
-# Nets that repair leaves alone keep sign-off's parasitics; new and changed
-# nets get the estimates of their incremental global routes, and the margins
-# cover the difference to their extraction once routed.  Setup and hold are
-# mended in the same session, since new buffers on long nets can slow a path
-# that met its clock.
-global_route -start_incremental
-release_case_ports
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-hold_case_ports
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
-
-# Legalization of new and resized cells only
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} {
-    continue
-  }
-  if {[lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set_placement_padding -masters $spare_tie -left 1 -right 1
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# The legality check runs on the cells' own outlines; the final check
-# counts tie cells that abut another cell.
-set_placement_padding -masters $spare_tie -left 0 -right 0
-check_placement
-set_placement_padding -masters $spare_tie -left 1 -right 1
-
-# Wires of the nets whose pins changed or moved
-# Their old wires no longer reach the pins; the router lays them again.
+# Repair rounds
+# Each round repairs on the parasitics of the last kept database, so a second
+# round mends the wires that the first one's new buffers got once routed.  A
+# round that is not kept ends the stage on the database before it.
+file copy -force $flow_dir/reports/eco_slack_before.txt $flow_dir/reports/eco_slack_after.txt
+set kept_rounds 0
 set changed_cells 0
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq \
-      [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  incr changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] 1
+set rerouted 0
+for {set round 1} {$round <= $eco_rounds && ($violations > 0 || $slack < 0.0)} {incr round} {
+  # Cells and net pins before the repair
+  # Fill comes out first so that new and resized cells find room.
+  # remove_fillers keeps the decaps that fill placed, which are no spacers.
+  remove_fillers
+  foreach inst [$block getInsts] {
+    if {[string match FILLER_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
     }
   }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    dict set touched $name 1
+  set pins_before [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set pins_before [$net getName] [net_pins $net]
+    }
   }
-}
-set rerouted 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-puts "eco: $changed_cells cells changed, [dict size $touched] nets touched"
-global_route -end_incremental -allow_congestion
 
-# Antennas of the new routes, then fill and detailed route
-repair_antennas $diode_cell -ratio_margin $antenna_ratio_margin
-filler_placement $fill_cells
-global_connect
-set round_drc $flow_dir/reports/eco_drc_round.rpt
-detailed_route -output_drc $round_drc -droute_end_iter $route_iterations
-
-# Antennas left on the detailed routes
-set round_antenna_report $flow_dir/reports/eco_antenna_round.rpt
-set round_antennas [check_antennas -report_file $round_antenna_report]
-if {$round_antennas > 0} {
-  set round_antennas [diode_round $round_drc $round_antenna_report]
-}
-
-# Judgement of the round
-# Extraction drops the router's patches, so the round's database is written
-# first.  The round is kept if the router and antennas are clean, neither the
-# limit violations nor the negative slack grow, and one of them shrinks.
-write_db $flow_dir/5_eco_round.odb
-write_def $flow_dir/5_eco_round.def
-read_extraction $flow_dir/5_eco_round.def $flow_dir/5_eco_round
-lassign [limit_line "round"] line round_violations
-write_slack $flow_dir/reports/eco_slack_round.txt
-set round_markers [drc_markers $round_drc]
-set round_slack [worst_scene_slack]
-lappend summary_lines [format "%s  router %d  antennas %d  worst_slack %.3f" $line $round_markers $round_antennas $round_slack]
-set clean [expr {$round_markers == 0 && $round_antennas == 0}]
-set no_worse [expr {$round_violations <= $violations && min($round_slack, 0.0) >= min($slack, 0.0)}]
-set better [expr {$round_violations < $violations || min($round_slack, 0.0) > min($slack, 0.0)}]
-if {$clean && $no_worse && $better} {
-  set kept_round 1
-  set violations $round_violations
-  set markers $round_markers
-  set antennas $round_antennas
-  set slack $round_slack
-  set drc_report $flow_dir/reports/eco_drc.rpt
-  file copy -force $round_drc $drc_report
-  file copy -force $round_antenna_report $flow_dir/reports/eco_antenna.rpt
-  file copy -force $flow_dir/reports/eco_slack_round.txt $flow_dir/reports/eco_slack_after.txt
+  # Repair on the extracted wires
+  # Nets that repair leaves alone keep sign-off's parasitics; new and changed
+  # nets get the estimates of their incremental global routes, and the margins
+  # cover the difference to their extraction once routed.  Setup and hold are
+  # mended in the same session, since new buffers on long nets can slow a path
+  # that met its clock.
+  global_route -start_incremental
   release_case_ports
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/eco_after.rpt
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   hold_case_ports
-  file rename -force $flow_dir/5_eco_round.odb $flow_dir/5_eco.odb
-  file rename -force $flow_dir/5_eco_round.def $flow_dir/5_eco.def
-} else {
-  file copy -force $flow_dir/reports/eco_slack_before.txt $flow_dir/reports/eco_slack_after.txt
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $route_hold_margin
+
+  # Legalization of new and resized cells only
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} {
+      continue
+    }
+    if {[lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -masters $spare_tie -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # The legality check runs on the cells' own outlines; the final check
+  # counts tie cells that abut another cell.
+  set_placement_padding -masters $spare_tie -left 0 -right 0
+  check_placement
+  set_placement_padding -masters $spare_tie -left 1 -right 1
+
+  # Wires of the nets whose pins changed or moved
+  # Their old wires no longer reach the pins; the router lays them again.
+  set round_changed 0
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq \
+        [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    incr round_changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+      dict set touched $name 1
+    }
+  }
+  set round_rerouted 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr round_rerouted
+    }
+  }
+  puts "eco: round $round, $round_changed cells changed, [dict size $touched] nets touched"
+  global_route -end_incremental -allow_congestion
+
+  # Antennas of the new routes, then fill and detailed route
+  repair_antennas $diode_cell -ratio_margin $antenna_ratio_margin
+  filler_placement $fill_cells
+  global_connect
+  set round_drc $flow_dir/reports/eco_drc_round.rpt
+  detailed_route -output_drc $round_drc -droute_end_iter $route_iterations
+
+  # Antennas left on the detailed routes
+  set round_antenna_report $flow_dir/reports/eco_antenna_round.rpt
+  set round_antennas [check_antennas -report_file $round_antenna_report]
+  if {$round_antennas > 0} {
+    set round_antennas [diode_round $round_drc $round_antenna_report]
+  }
+
+  # Judgement of the round
+  # Extraction drops the router's patches, so the round's database is written
+  # first.  The round is kept if the router and antennas are clean, neither the
+  # limit violations nor the negative slack grow, and one of them shrinks.
+  write_db $flow_dir/5_eco_round.odb
+  write_def $flow_dir/5_eco_round.def
+  read_extraction $flow_dir/5_eco_round.def $flow_dir/5_eco_round
+  lassign [limit_line "round $round"] line round_violations
+  write_slack $flow_dir/reports/eco_slack_round.txt
+  set round_markers [drc_markers $round_drc]
+  set round_slack [worst_scene_slack]
+  lappend summary_lines [format "%s  router %d  antennas %d  worst_slack %.3f" $line $round_markers $round_antennas $round_slack]
+  set clean [expr {$round_markers == 0 && $round_antennas == 0}]
+  set no_worse [expr {$round_violations <= $violations && min($round_slack, 0.0) >= min($slack, 0.0)}]
+  set better [expr {$round_violations < $violations || min($round_slack, 0.0) > min($slack, 0.0)}]
+  if {$clean && $no_worse && $better} {
+    incr kept_rounds
+    incr changed_cells $round_changed
+    incr rerouted $round_rerouted
+    set violations $round_violations
+    set markers $round_markers
+    set antennas $round_antennas
+    set slack $round_slack
+    set drc_report $flow_dir/reports/eco_drc.rpt
+    file copy -force $round_drc $drc_report
+    file copy -force $round_antenna_report $flow_dir/reports/eco_antenna.rpt
+    file copy -force $flow_dir/reports/eco_slack_round.txt $flow_dir/reports/eco_slack_after.txt
+    release_case_ports
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/eco_after.rpt
+    hold_case_ports
+    file rename -force $flow_dir/5_eco_round.odb $flow_dir/5_eco.odb
+    file rename -force $flow_dir/5_eco_round.def $flow_dir/5_eco.def
+  } else {
+    break
+  }
 }
 
 # Result, of the database that was kept
 set summary [open $flow_dir/reports/eco_summary.txt w]
-puts $summary "kept_round $kept_round"
+puts $summary "kept_rounds $kept_rounds"
 puts $summary "cells_changed $changed_cells"
 puts $summary "nets_rerouted $rerouted"
 puts $summary "drc_report $drc_report"

@@ -385,6 +385,10 @@ set eco_cut_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 set eco_slew_margin 5
 set eco_cap_margin 5
 
+# A round can leave a few misses on the buffers that it added itself, whose
+# routed wires differ from repair's estimate; the next round repairs those.
+set eco_rounds 3
+
 # Fill, largest first
 set fill_cells {
   sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
