@@ -23,18 +23,20 @@ KIT_LIBRARIES = $(PDK_ROOT)/sky130A/libs.ref
 CELL_LIBERTY = $(KIT_LIBRARIES)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 SRAM_LIBERTY = $(KIT_LIBRARIES)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 
-# Reference, netlist copy and job in folder $(1) for netlist $(2), with options $(3) of the copy
+# Reference, netlist copy and job in folder $(1) for netlist $(2), with options $(3) of the copy, RTL
+# files $(4) (their folders are the include path) and the stages folder $(5) of the synthesis that made $(2)
 define eq_inputs
 	rm -rf $(1)/inputs $(1)/job.yaml $(1)/report.json $(1)/eqcheck.log $(1)/eqcheck.rpt $(1)/exit_code
 	mkdir -p $(1)/inputs
-	test -d build/synth/stages || { echo "build/synth/stages is missing: synthesis writes the hints"; exit 1; }
-	$(SYNTH) ref --top htp_core --lib $(CELL_LIBERTY) --lib $(SRAM_LIBERTY) -I rtl --ignore-assertions \
-	  --remove-port scan_out --findings $(1)/inputs/ref.findings -o $(1)/inputs/ref.v $(RTL_FILES) \
+	test -d $(5) || { echo "$(5) is missing: synthesis writes the hints"; exit 1; }
+	$(SYNTH) ref --top htp_core --lib $(CELL_LIBERTY) --lib $(SRAM_LIBERTY) $(addprefix -I ,$(patsubst %/,%,$(sort $(dir $(4))))) \
+	  --ignore-assertions --remove-port scan_out --findings $(1)/inputs/ref.findings -o $(1)/inputs/ref.v $(4) \
 	  > $(1)/ref.log 2>&1 || { tail -n 20 $(1)/ref.log; exit 1; }
-	echo "netlist   $$(readlink -f $(2)), sha256 $$(sha256sum < $(2) | cut -c1-16)" > $(1)/netlist.txt
+	echo "rtl       $$(readlink -f $(dir $(firstword $(4)))), sha256 $$(cat $(4) | sha256sum | cut -c1-16)" > $(1)/netlist.txt
+	echo "netlist   $$(readlink -f $(2)), sha256 $$(sha256sum < $(2) | cut -c1-16)" >> $(1)/netlist.txt
 	$(PYTHON) tools/eq_netlist.py $(2) $(1)/inputs/netlist.v --top htp_core --remove-port scan_out $(3) >> $(1)/netlist.txt
 	sed -e "s#@CELL_LIBERTY@#$$(readlink -f $(CELL_LIBERTY))#" -e "s#@SRAM_LIBERTY@#$$(readlink -f $(SRAM_LIBERTY))#" \
-	  -e "s#@STAGES@#$$(readlink -f build/synth/stages)#" -e "s#@THREADS@#$(EQCHECK_THREADS)#" \
+	  -e "s#@STAGES@#$$(readlink -f $(5))#" -e "s#@THREADS@#$(EQCHECK_THREADS)#" \
 	  tools/eqcheck_job.yaml > $(1)/job.yaml
 endef
 
@@ -48,19 +50,35 @@ define eq_run
 	cat $(1)/eqcheck.rpt
 endef
 
-.PHONY: check-equivalence check-equivalence-fails
+.PHONY: check-equivalence check-equivalence-fails check-equivalence-b1 check-equivalence-b1-fails
 
-# The prerequisites below name $(FLOW), which the Makefile sets after including this file
+# The prerequisites below name $(FLOW) and B1's folders, which the Makefile, flow/b1.mk and eco/b1.mk
+# set after including this file
 .SECONDEXPANSION:
 
+# A0: the routed netlist against the RTL, with the hints of A0's synthesis
 # Only exit 0 with an EQUIVALENT verdict passes; a difference (1), no answer (2) or a refusal (3 to 5) fails
 check-equivalence: $$(FLOW)/final.v
-	$(call eq_inputs,$(EQ),$(FLOW)/final.v,)
+	$(call eq_inputs,$(EQ),$(FLOW)/final.v,,$(RTL_FILES),build/synth/stages)
 	$(call eq_run,$(EQ))
 	test "$$(cat $(EQ)/exit_code)" = 0 && grep -q "Verdict: EQUIVALENT" $(EQ)/eqcheck.rpt
 
 # The same check must find a difference, exit 1, in a copy with one gate swapped
 check-equivalence-fails: $$(FLOW)/final.v
-	$(call eq_inputs,$(EQ)/fails,$(FLOW)/final.v,--swap-gate)
+	$(call eq_inputs,$(EQ)/fails,$(FLOW)/final.v,--swap-gate,$(RTL_FILES),build/synth/stages)
 	$(call eq_run,$(EQ)/fails)
 	@if [ "$$(cat $(EQ)/fails/exit_code)" != 1 ]; then echo "eqcheck found no difference in the swapped gate"; exit 1; fi
+
+# B1: the routed netlist of the ECO against the patched RTL, with the hints of B1's own synthesis
+EQ_B1 = $(B1_BUILD)/eq
+B1_STAGES = $(B1_SYNTH_RUN)/build/synth/stages
+
+check-equivalence-b1: $$(B1_FLOW)/final.v $$(B1_NETLIST)
+	$(call eq_inputs,$(EQ_B1),$(B1_FLOW)/final.v,,$(B1_RTL_FILES),$(B1_STAGES))
+	$(call eq_run,$(EQ_B1))
+	test "$$(cat $(EQ_B1)/exit_code)" = 0 && grep -q "Verdict: EQUIVALENT" $(EQ_B1)/eqcheck.rpt
+
+check-equivalence-b1-fails: $$(B1_FLOW)/final.v $$(B1_NETLIST)
+	$(call eq_inputs,$(EQ_B1)/fails,$(B1_FLOW)/final.v,--swap-gate,$(B1_RTL_FILES),$(B1_STAGES))
+	$(call eq_run,$(EQ_B1)/fails)
+	@if [ "$$(cat $(EQ_B1)/fails/exit_code)" != 1 ]; then echo "eqcheck found no difference in the swapped gate"; exit 1; fi
