@@ -188,29 +188,44 @@ clean-flow:
 	rm -rf $(FLOW)/1_* $(FLOW)/2_* $(FLOW)/3_* $(FLOW)/4_* $(FLOW)/5_* $(FLOW)/6_* $(FLOW)/final.* $(FLOW)/logs \
 	  $(FLOW)/reports $(FLOW)/views
 
-# Hand-off views of the routed block
-# Each timing model is written in a session of its own, one corner loaded.
+# Hand-off views of the routed block, A0's in build/handoff with its equivalence report, and B1's in
+# build/handoff/b1 (flow/b1.mk)
 HANDOFF := build/handoff
 .PHONY: views
-views: $(HANDOFF)/htp_core.lef
+views: $(HANDOFF)/htp_core.lef check-equivalence views-b1
+	cp $(EQ)/eqcheck.rpt $(HANDOFF)/htp_core.equivalence.rpt
+	ls -l $(HANDOFF) $(HANDOFF_B1)
+
+# Timing model at corner $(2) of the final database in folder $(1), with $(3) threads if given; the
+# slow session writes the abstract and netlist too. Each timing model is written in a session of its
+# own, one corner loaded.
+define write_views
+	FLOW_DIR=$(1) $(if $(3),FLOW_THREADS=$(3)) VIEW_CORNER=$(2) $(PNR) -exit flow/views.tcl > $(1)/logs/views_$(2).log 2>&1 \
+	  || { tail -n 20 $(1)/logs/views_$(2).log; exit 1; }
+endef
+
+# Views, GDS, netlist and parasitics of the final database in folder $(1), and the modes' constraints,
+# copied to folder $(2)
+define copy_views
+	mkdir -p $(2)
+	cp $(1)/views_out/htp_core.lef $(1)/views_out/htp_core_ss_100C_1v60.lib $(1)/views_out/htp_core_ff_n40C_1v95.lib $(2)/
+	cp $(1)/final.gds $(2)/htp_core.gds
+	cp $(1)/final.v $(2)/htp_core.v
+	cp $(1)/6_final.max.spef $(2)/htp_core.max.spef
+	cp $(1)/6_final.min.spef $(2)/htp_core.min.spef
+	cp constraints/func.sdc $(2)/htp_core.func.sdc
+	cp constraints/shift.sdc $(2)/htp_core.shift.sdc
+endef
 
 $(FLOW)/views_out/htp_core_ss_100C_1v60.lib $(FLOW)/views_out/htp_core.lef: $(FLOW)/6_final.odb flow/views.tcl
-	VIEW_CORNER=slow $(PNR) -exit flow/views.tcl > $(FLOW)/logs/views_slow.log 2>&1 || { tail -n 20 $(FLOW)/logs/views_slow.log; exit 1; }
+	$(call write_views,$(FLOW),slow,)
 
 $(FLOW)/views_out/htp_core_ff_n40C_1v95.lib: $(FLOW)/6_final.odb flow/views.tcl
-	VIEW_CORNER=fast $(PNR) -exit flow/views.tcl > $(FLOW)/logs/views_fast.log 2>&1 || { tail -n 20 $(FLOW)/logs/views_fast.log; exit 1; }
+	$(call write_views,$(FLOW),fast,)
 
 $(HANDOFF)/htp_core.lef: $(FLOW)/views_out/htp_core.lef $(FLOW)/views_out/htp_core_ss_100C_1v60.lib \
     $(FLOW)/views_out/htp_core_ff_n40C_1v95.lib $(FLOW)/final.gds $(FLOW)/final.v
-	mkdir -p $(HANDOFF)
-	cp $(FLOW)/views_out/htp_core.lef $(FLOW)/views_out/htp_core_ss_100C_1v60.lib $(FLOW)/views_out/htp_core_ff_n40C_1v95.lib $(HANDOFF)/
-	cp $(FLOW)/final.gds $(HANDOFF)/htp_core.gds
-	cp $(FLOW)/final.v $(HANDOFF)/htp_core.v
-	cp $(FLOW)/6_final.max.spef $(HANDOFF)/htp_core.max.spef
-	cp $(FLOW)/6_final.min.spef $(HANDOFF)/htp_core.min.spef
-	cp constraints/func.sdc $(HANDOFF)/htp_core.func.sdc
-	cp constraints/shift.sdc $(HANDOFF)/htp_core.shift.sdc
-	ls -l $(HANDOFF)
+	$(call copy_views,$(FLOW),$(HANDOFF))
 
 include checks.mk
 include flow/clock.mk

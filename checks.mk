@@ -2,14 +2,18 @@
 
 SIGNOFF := signoff run signoff/htp_core.toml -j 8
 SIGNOFF_FAST := lock,design,bench,mutants,coverage
+SIGNOFF_B1 = signoff run signoff/htp_core_b1.toml -D b1_build=$(B1_BUILD) -D a0_flow=$(A0_FLOW)
 
-.PHONY: ci signoff-fast signoff-early
+.PHONY: ci signoff-fast signoff-early signoff-early-b1
 
 # What CI runs on every landing: the sign-off groups that need only the sources, the layout at full
-# size through detailed routing and GDS, and the project's own checks, each with its failing case
+# size through detailed routing and GDS, and the project's own checks, each with its failing case.
+# Revision B1 follows: its ECO on A0's final database, its proof against the patched RTL and its
+# early check.
 ci: signoff-fast gds picture check-floorplan check-floorplan-fails check-capture-fails signoff-early \
     check-layout check-layout-fails port-clocks port-clocks-fails check-equivalence check-equivalence-fails \
-    check-scan check-scan-fails check-xprop check-xprop-fails check-bench-pace check-bench-pace-fails
+    check-scan check-scan-fails check-xprop check-xprop-fails check-bench-pace check-bench-pace-fails \
+    b1 check-equivalence-b1 signoff-early-b1
 
 signoff-fast:
 	$(SIGNOFF) --only $(SIGNOFF_FAST)
@@ -17,6 +21,10 @@ signoff-fast:
 # The constraints and taps of the placed design, before routing
 signoff-early: $(FLOW)/3_place.odb
 	$(SIGNOFF) --early $(FLOW)/3_place.def
+
+# B1 has no placement of its own, so its constraints and taps are checked on its final DEF
+signoff-early-b1: $$(B1_FLOW)/final.def
+	$(SIGNOFF_B1) -j $(B1_THREADS) --early $(B1_FLOW)/final.def
 
 # Simulation checks: scan shift on the routed netlist, reset from an unknown state on the RTL and
 # the synthesized netlist
@@ -84,8 +92,13 @@ check-bench-pace-fails:
 	  echo "$$name:"; grep "^ERROR.*readback pace.*$$check" $$work/sim.log | head -n 2; \
 	done
 
-# Sign-off: the layout from the RTL to GDS, the project's own checks, then one whole run of the
-# sign-off command (about half an hour), outside CI
+# Sign-off: A0's layout from the RTL to GDS and B1's ECO on it, the project's own checks of both, then
+# one whole run of the sign-off command for each revision (about half an hour each), outside CI. B1's
+# run goes ahead when A0's fails, and the target fails when either run does.
 .PHONY: signoff
-signoff: gds check-floorplan check-layout port-clocks check-equivalence check-scan check-xprop
-	signoff run signoff/htp_core.toml -j 6 --record
+signoff: gds check-floorplan check-layout port-clocks check-equivalence check-scan check-xprop \
+    b1 check-xor spare-map check-equivalence-b1 signoff-early-b1
+	status=0; \
+	signoff run signoff/htp_core.toml -j 6 --record || status=1; \
+	$(SIGNOFF_B1) -j 6 --record || status=1; \
+	exit $$status

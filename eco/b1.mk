@@ -3,6 +3,7 @@
 B1_BUILD ?= build/b1
 B1_SRC := $(B1_BUILD)/src
 B1_SOURCES := $(wildcard rtl/* model/* tb/*)
+B1_RTL_FILES := $(addprefix $(B1_SRC)/,$(RTL_FILES))
 
 .PHONY: b1-src b1-bench-fails
 

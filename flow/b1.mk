@@ -113,3 +113,25 @@ spare-map-fails: $(A0_FLOW)/final.def
 	  --reach 1 --output $(B1_FLOW)/reports/spare_map_near.rst > $(B1_FLOW)/reports/spare_map_near.log 2>&1; then \
 	  cat $(B1_FLOW)/reports/spare_map_near.log; echo "the reach check passed a reach of 1 um"; exit 1; fi
 	@grep -m 2 " FAIL$$" $(B1_FLOW)/reports/spare_map_near.log
+
+# Hand-off set of B1 beside A0's, with its spare-cell map, the layer XOR against A0 and its own
+# equivalence report
+HANDOFF_B1 := $(HANDOFF)/b1
+B1_HANDOFF_VIEWS := $(B1_FLOW)/views_out/htp_core.lef $(B1_FLOW)/views_out/htp_core_ss_100C_1v60.lib \
+  $(B1_FLOW)/views_out/htp_core_ff_n40C_1v95.lib
+.PHONY: views-b1
+
+views-b1: $(HANDOFF_B1)/htp_core.lef check-xor check-equivalence-b1
+	$(PYTHON) scripts/spare_map.py --def $(A0_FLOW)/final.def --scan $(A0_FLOW)/scan_chains.rpt \
+	  --b1 $(B1_SPARE_LOG) $(SPARE_POINTS) --output $(HANDOFF_B1)/htp_core.spare_map.rst
+	cp $(XOR_OUT)/xor_layers.txt $(HANDOFF_B1)/htp_core.xor_layers.txt
+	cp $(EQ_B1)/eqcheck.rpt $(HANDOFF_B1)/htp_core.equivalence.rpt
+
+$(B1_FLOW)/views_out/htp_core_ss_100C_1v60.lib $(B1_FLOW)/views_out/htp_core.lef: $(B1_FLOW)/6_final.odb flow/views.tcl
+	$(call write_views,$(B1_FLOW),slow,$(B1_THREADS))
+
+$(B1_FLOW)/views_out/htp_core_ff_n40C_1v95.lib: $(B1_FLOW)/6_final.odb flow/views.tcl
+	$(call write_views,$(B1_FLOW),fast,$(B1_THREADS))
+
+$(HANDOFF_B1)/htp_core.lef: $(B1_HANDOFF_VIEWS) $(B1_FLOW)/final.gds $(B1_FLOW)/final.v
+	$(call copy_views,$(B1_FLOW),$(HANDOFF_B1))

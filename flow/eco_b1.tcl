@@ -1399,125 +1399,6 @@ proc derive::emit_cone {root lines leaves invert output} {
   return [dict get $references $root]
 }
 
-# A function of few signals: the A0 net itself, the new registers and the
-# patch's own inputs, where the required value depends on them alone
-proc derive::small_support {net required care behind leaves} {
-  variable mask
-  variable full
-  variable new_registers
-  upvar #0 ::derive::b1 b1
-  set pool [list [list a0 $net 1]]
-  foreach instance $behind {
-    lappend pool [list new O:$instance/Q]
-  }
-  dict for {leaf description} $leaves {
-    if {[lindex $description 0] eq "a0" && [lindex $description 1] != $net} {
-      lappend pool [list a0 [lindex $description 1] 1]
-    }
-  }
-  set pool [lsort -unique $pool]
-  set signals {}
-  foreach description $pool {
-    if {[lindex $description 0] eq "new"} {
-      lappend signals [value ::derive::b1 [dict get $b1(sources) [lindex $description 1]]]
-    } else {
-      lappend signals [value ::derive::a0 [lindex $description 1]]
-    }
-  }
-  set best {}
-  foreach size {1 2 3 4} {
-    foreach chosen [combinations [llength $pool] $size] {
-      set has_new 0
-      foreach position $chosen {
-        if {[lindex $pool $position 0] eq "new"} {
-          set has_new 1
-        }
-      }
-      if {!$has_new} {
-        continue
-      }
-      set ones 0
-      set function 1
-      for {set row 0} {$row < (1 << $size)} {incr row} {
-        set rows $care
-        set bit 0
-        foreach position $chosen {
-          set signal [lindex $signals $position]
-          set rows [expr {$rows & (($row >> $bit) & 1 ? $signal : ~$signal)}]
-          incr bit
-        }
-        set high [expr {($rows & $required) != 0}]
-        set low [expr {($rows & ~$required & $mask) != 0}]
-        if {$high && $low} {
-          set function 0
-          break
-        }
-        if {$high} {
-          set ones [expr {$ones | (1 << $row)}]
-        }
-      }
-      if {!$function} {
-        continue
-      }
-      # Rows never seen are free; each choice of them is mapped
-      set free {}
-      for {set row 0} {$row < (1 << $size)} {incr row} {
-        set rows $care
-        set bit 0
-        foreach position $chosen {
-          set signal [lindex $signals $position]
-          set rows [expr {$rows & (($row >> $bit) & 1 ? $signal : ~$signal)}]
-          incr bit
-        }
-        if {($rows & $mask) == 0} {
-          lappend free $row
-        }
-      }
-      if {[llength $free] > 4} {
-        continue
-      }
-      for {set fill 0} {$fill < (1 << [llength $free])} {incr fill} {
-        set table 0
-        set rows $ones
-        set bit 0
-        foreach row $free {
-          if {($fill >> $bit) & 1} {
-            set rows [expr {$rows | (1 << $row)}]
-          }
-          incr bit
-        }
-        for {set row 0} {$row < 64} {incr row} {
-          if {($rows >> ($row % (1 << $size))) & 1} {
-            set table [expr {$table | (1 << $row)}]
-          }
-        }
-        set tree [map_table $table]
-        set cost [tree_cost $tree]
-        if {![llength $best] || $cost < [lindex $best 0]} {
-          set best [list $cost $tree [lmap position $chosen {lindex $pool $position}]]
-        }
-      }
-    }
-    if {[llength $best]} {
-      return $best
-    }
-  }
-  return {}
-}
-
-proc derive::combinations {count size {start 0}} {
-  if {$size == 0} {
-    return {{}}
-  }
-  set result {}
-  for {set first $start} {$first <= $count - $size} {incr first} {
-    foreach rest [combinations $count [expr {$size - 1}] [expr {$first + 1}]] {
-      lappend result [concat $first $rest]
-    }
-  }
-  return $result
-}
-
 # The patch: rectification gates with their output nets, and the new
 # registers with the reference of their next state
 proc derive::build {result} {
@@ -1536,15 +1417,7 @@ proc derive::build {result} {
     set before [list $gates $shared $counter]
     emit_cone $b1_net $lines $leaves [expr {!$polarity}] $output
     set cone_cost [expr {[llength $gates] - [llength [lindex $before 0]]}]
-    set small [small_support $net $required $care $behind $leaves]
-    if {[llength $small] && [lindex $small 0] < $cone_cost} {
-      lassign $before gates shared counter
-      lassign $small cost tree pool
-      emit_tree $tree [lmap description $pool {leaf_reference $description}] $output
-      puts "eco_b1: [dict get $a0(names) $net] takes [lindex $small 0] gates over [llength $pool] signals, in place of $cone_cost from B1's cells"
-    } else {
-      puts "eco_b1: [dict get $a0(names) $net] takes $cone_cost gates from B1's cells"
-    }
+    puts "eco_b1: [dict get $a0(names) $net] takes $cone_cost gates from B1's cells"
     lappend outputs $output $net
   }
   set flops {}

@@ -4,16 +4,23 @@ design = "$b1_build/src/design_b1.json"
 patience = 3
 
 # make b1-src writes the patched sources and their design.json under B1_BUILD, and a run on
-# another folder than build/b1 takes -D b1_build=FOLDER
+# another folder than build/b1 takes -D b1_build=FOLDER. A0's database is found the same way
+# through a0_flow.
 [vars]
 b1_build = "build/b1"
+a0_flow = "build/flow"
 
 [files]
 synth = "$b1_build/synth/htp_core.v"
 def = "$b1_build/flow/final.def"
 gds = "$b1_build/flow/final.gds"
 
-# The [frozen] table, against A0's routed database, goes here with the ECO stage
+# Metal-only respin
+# B1's ECO rewires spare cells of A0's routed database, so everything below the metal, the
+# placement, the pins and the clock tree must stay as A0 has them.
+[frozen]
+start = "$a0_flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 
 [[mode]]
 name = "func"
