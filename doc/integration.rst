@@ -10,8 +10,8 @@ are derived in the specification.
 Views
 =====
 
-``make views`` writes the hand-off set to ``build/handoff/`` from the routed
-layout:
+``make views`` writes the hand-off set of each revision from its routed
+layout, A0's to ``build/handoff/`` and B1's to ``build/handoff/b1/``:
 
 .. list-table::
    :header-rows: 1
@@ -31,12 +31,34 @@ layout:
      - parasitics with the kit's maximum and minimum extraction rules
    * - ``htp_core.func.sdc``, ``htp_core.shift.sdc``
      - the block's constraints in functional and shift mode
+   * - ``htp_core.equivalence.rpt``
+     - the proof that the routed netlist equals the revision's RTL
+   * - ``htp_core.spare_map.rst`` (B1 only)
+     - every spare group with its position, cells and scan flops, and the
+       spare cells that B1 uses with the function each took
+   * - ``htp_core.xor_layers.txt`` (B1 only)
+     - B1's GDS against A0's, layer by layer through li1
 
 The timing models are written from the functional constraints without the
 ports' driving cells. The model generator leaves out path exceptions given
 with ``-through`` or ``-to``, so the models can be tighter than the block on
 the crossing paths; the block's own sign-off times those paths. Arcs through
 the SRAMs rest on the macros' typical-only view with 10% derate.
+
+Revision B1
+===========
+
+B1 is a metal-only respin of A0: every layer through li1 is the same, so the
+chip's base masks stay as they are and only the block's metal and via masks
+change. The chip sees two functional changes, both described in the interface
+document: STATUS bit 19 (framing error), which reads 0 in A0, and the kick
+rule, under which a turn whose first window carries the kick bit writes no
+orbit average and seeds no slot. The pins, their order and positions, the
+outline, the power straps and the abstract are the same in both revisions, so
+the chip's floorplan and routing need no change. The timing models of B1 are
+written from B1's own layout; its spare cells sit on paths inside the block,
+and the port arcs differ from A0's by a few picoseconds at most (see the run
+records for each revision's figures).
 
 Floorplan and pins
 ==================

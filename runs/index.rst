@@ -143,5 +143,16 @@ of macros, halos and keep-out.
      - as r11
      - 47.3%
 
-``runs/signoff.csv`` holds the main figures of r12, written by the sign-off
+   * - `r13 <r13.rst>`_
+     - 65be39d, two ECO rounds
+     - GDS, whole sign-off: OPEN (die-area goal only)
+     - +0.064 / +1.804 (sign-off)
+     - 0
+     - +0.097 (ff)
+     - as r11
+     - 0 (router), 0 (DRC deck)
+     - 54,003 logic, 3,705 clock buffers, 18,981 taps
+     - 47.3%
+
+``runs/signoff.csv`` holds the main figures of r13, written by the sign-off
 command's ``--record`` option; later whole runs are held within 2% of it.
