@@ -431,6 +431,77 @@ through, so shifted data never reaches an asynchronous clear. Clock gates are
 ``sky130_fd_sc_hd__sdlclkp`` behind ``htp_clock_gate``, one per unit enable,
 with the test enable driven by ``scan_en``.
 
+Clock trees
+-----------
+
+Both trees are built inside the block after placement. ``core_clk`` enters on
+the north edge beside the keep-out and clocks 10,546 registers and the 24
+SRAM clock pins. Its 24 clock gates (``sdlclkp``, one per unit enable) sit
+between the root and 2,340 of the registers. ``link_clk`` enters on the east
+edge and clocks the 98 registers of the FIFO's read side and the output port
+in the south-east corner.
+
+In A0 the tree builder lays both trees from clkbuf_16 and clkbuf_8 cells, with
+leaf clusters of at most 30 sinks within 100 um, a skew goal of 0.15 ns, and
+a subtree below each gate. The SRAM clock pins are taken off before the tree
+is built, so that the builder does not give the macros a tree of their own,
+and are then joined to the nearest ungated leaf net of their clock. Before
+routing, the tree's nets get no non-default rule.
+
+The targets are derived from the distance to the farthest registers. On
+``core_clk`` these are the packet FIFO's in the south-east corner, 4.1 mm from
+the port along the channels. A tree designed for that distance has eight
+stages at the slow corner (the root, three trunk buffers up to 1.2 mm apart, a
+tap or gate feeder, the gate and two leaf levels). A clkbuf_16 driving one
+segment takes 0.5 to 0.6 ns at ss and a leaf level about 0.35 ns, which gives
+4.2 ns on placement estimates, and the routed trunk adds about 1 ns. The fast
+corner takes 0.4 of the slow corner's delay. Skew is the 0.3 ns that the
+timing budget allows with gated branches. ``link_clk`` reaches its registers
+within 1.25 mm through the root, one trunk buffer and two leaf levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion, ss
+     - Skew, ss
+     - Insertion, ff
+     - Skew, ff
+   * - ``core_clk`` target
+     - 5.5 ns
+     - 0.30 ns
+     - 2.3 ns
+     - 0.15 ns
+   * - ``core_clk`` in A0 (r13)
+     - 6.31 to 6.80 ns
+     - 0.486 ns
+     - 2.28 to 2.45 ns
+     - 0.169 ns
+   * - ``link_clk`` target
+     - 2.5 ns
+     - 0.30 ns
+     - 1.0 ns
+     - 0.15 ns
+   * - ``link_clk`` in A0 (r13)
+     - 1.88 to 1.92 ns
+     - 0.042 ns
+     - 0.69 to 0.72 ns
+     - 0.028 ns
+
+Insertion is counted from the clock port to each clock pin and skew is the
+spread of arrivals, both on the routed layout with sign-off's extraction
+(``make check-clock``). ``core_clk`` misses both targets in A0. The builder
+reaches the equalizer's registers through sixteen buffer levels, and its
+gated subtrees are balanced against the free ones only coarsely. A trunk of
+placed buffers along the channels, with the builder's trees below its taps and
+delay cells to balance the branches, was tried on r13's floorplan (run r14):
+routed, it gave 5.18 to 5.55 ns and 0.373 ns at ss, so it missed both targets as well,
+and the ECO stage's repair rounds on it were rejected, which left 532 slew and
+capacitance violations on the scan-enable tree. That trial was not taken into
+the flow. The miss is listed in ``signoff/pending``. Because the chip balances
+its other ``core_clk`` sinks to the block's insertion, the integration notes
+give the figures at both corners.
+
 Floorplan
 =========
 

@@ -161,8 +161,20 @@ framing bit). The bench
 catches every one. Two of these changes are kept as failing cases of
 ``make b1-bench-fails``.
 
-Gate-level simulation of B1, the DR-10 run with random SRAM contents included,
-waits for B1's netlist and was not run.
+B1's layout is built by the ECO stage (``flow/eco_b1.tcl``) from B1's
+synthesized netlist. The stage finds the endpoints where B1 differs from A0
+by simulating both netlists on 16,384 random and guided vectors, takes B1's
+own logic for each differing net back to nets that A0 already has, and maps
+it onto spare cells. Simulation decides which A0 nets are equal to B1's, so
+the stage's result rests on the proof that follows it: ``make
+check-equivalence-b1`` proves B1's routed netlist equal to B1's patched RTL,
+with scan held off as for A0. That proof was seen to fail on a real fault. An
+earlier version of the stage replaced a mended net's logic by the smallest
+function of a few signals that matched the vectors, and on A0's final layout
+it took "address is not TRACK" for the select of STATUS bit 19; every vector
+agreed, the proof did not (bit 19 of every other register read back the
+framing error), and the bench's ``config`` run on the routed netlist failed
+as well. The search was removed, and the stage now copies B1's own cells.
 
 The project's own checks
 ========================
@@ -202,3 +214,18 @@ The project's own checks
    * - ``make check-equivalence``
      - the routed netlist proved equal to the RTL with scan held off
      - one gate swapped
+   * - ``make check-equivalence-b1``
+     - B1's routed netlist proved equal to B1's patched RTL
+     - one gate swapped
+   * - ``make check-xor``
+     - B1's GDS against A0's, every layer through li1 by the kit's layer
+       map, empty
+     - A0 with one cell moved by one site
+   * - ``make spare-map``
+     - every row within reach of a spare group, and the spare cells that B1
+       uses, in ``doc/spare_map.rst``
+     - a reach of 1 um
+   * - ``make check-clock``
+     - insertion and skew of both clocks at ss and ff, gated and free
+       branches and SRAM clock pins, against the specification's targets
+     - the deepest leaf buffer fed from the root buffer

@@ -154,5 +154,16 @@ of macros, halos and keep-out.
      - 54,003 logic, 3,705 clock buffers, 18,981 taps
      - 47.3%
 
+   * - `r14 <r14.rst>`_
+     - 1de6a9c, trunk trial (not committed)
+     - routed, ECO round not kept
+     - +0.279 / — (routed)
+     - 0
+     - +0.078 (ff)
+     - not recorded
+     - 0 (router)
+     - 1,418 core_clk tree cells
+     - 47.3%
+
 ``runs/signoff.csv`` holds the main figures of r13, written by the sign-off
 command's ``--record`` option; later whole runs are held within 2% of it.
