@@ -2204,36 +2204,50 @@ dict for {name net} $db_nets {
 }
 
 # Slew of the touched nets
-# A spare flop, or an A0 cell far from the spare cells it now drives, can meet
-# a long new wire.  Where a spare input on a touched net sees more than this
-# slew on placement estimates, a chain of unused spare and2 cells, both inputs
-# on the net before, takes over the spare inputs.  The way from the pin of the
-# net nearest to those inputs is cut into even stretches of at most
-# buffer_reach; a way shorter than that gets one cell at the pin.
+# A spare cell far from the loads it now drives, or an A0 cell far from the
+# spare cells it now feeds, can meet a long new wire.  Where a load on a
+# touched net sees more than this slew on placement estimates, a chain of
+# unused spare and2 cells, both inputs on the net before, takes over the
+# loads: every load of a net that a spare cell drives, and the spare inputs of
+# a net that an A0 cell drives, whose other loads stay as they are.  Loads
+# within buffer_reach of each other share a chain.  The way to them runs past
+# the nearer end of any SRAM in between and is cut into even stretches of at
+# most buffer_reach; behind a spare flop, whose output stage is small, the
+# first stretch is half as long.  A way shorter than one stretch gets one cell
+# at its start, except behind a spare cell where it is shorter than
+# direct_reach.  A cell goes only where an unused and2 lies within reach of
+# its point, since a chain that wandered between distant groups added 14 ns
+# to one path, and the chains' own nets are not buffered again.
 set repair_slew 1.0
-set buffer_reach 350.0
-set buffer_master [dict get $derive::kinds and2]
+set buffer_reach 400.0
+set direct_reach 100.0
+set buffer_masters [list [dict get $derive::kinds and2]]
 set buffers 0
+set buffer_cells [dict create]
 
 # An unused spare and2 near a point, with its inputs on a net; returns its output net
 proc spare_buffer {input x y role} {
-  global spares used block buffer_master buffers log_lines dbu
+  global spares used block buffer_masters buffers log_lines dbu
   set best ""
   set best_distance inf
-  foreach spare [dict get $spares $buffer_master] {
-    lassign $spare inst prefix spare_x spare_y
-    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-    if {![dict exists $used [$inst getName]] && $distance < $best_distance} {
-      set best $spare
-      set best_distance $distance
+  foreach master $buffer_masters {
+    foreach spare [dict get $spares $master] {
+      lassign $spare inst prefix spare_x spare_y
+      set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+      if {![dict exists $used [$inst getName]] && $distance < $best_distance} {
+        set best $spare
+        set best_distance $distance
+        set buffer_master $master
+      }
     }
   }
-  if {$best eq ""} {
-    error "eco_b1: no unused $buffer_master is left for a buffer"
+  if {$best eq "" || $best_distance > $::buffer_reach * $dbu} {
+    return $input
   }
   lassign $best inst prefix
   set name b1_buffer[incr buffers]
   dict set used [$inst getName] $name
+  dict set ::buffer_cells [$inst getName] 1
   release $inst cells
   set tie_net [$block findNet ${prefix}_tie_low]
   release $tie_net nets
@@ -2250,61 +2264,172 @@ proc spare_buffer {input x y role} {
   return $output
 }
 
-estimate_parasitics -placement
-foreach name [lsort [dict keys $touched]] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [string match *_tie_* $name]} {
-    continue
+# Way from a driver to its loads for a chain
+# Signals route on met1 to met4 only, so where an SRAM lies across the straight
+# way, the way runs past the macro's nearer end; a chain laid straight over
+# an SRAM row found no spares there and left 1,000 um stretches.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
-  set spare_pins {}
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [dict exists $used [$inst getName]] && [[$iterm getMTerm] getName] ni {SCD SCE}} {
-      lappend spare_pins $iterm
-      set pin [get_pins -quiet [pin_name $iterm]]
-      if {[llength $pin]} {
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
-      }
+}
+set macro_clearance [expr {20 * $dbu}]
+
+proc chain_way {from_x from_y to_x to_y} {
+  global macro_boxes macro_clearance
+  set x_min [expr {min($from_x, $to_x)}]
+  set x_max [expr {max($from_x, $to_x)}]
+  set y_min [expr {min($from_y, $to_y)}]
+  set y_max [expr {max($from_y, $to_y)}]
+  foreach box $macro_boxes {
+    lassign $box low_x low_y high_x high_y
+    if {$low_x <= $x_max && $high_x >= $x_min && $low_y > $y_min && $high_y < $y_max} {
+      set left [expr {$low_x - $macro_clearance}]
+      set right [expr {$high_x + $macro_clearance}]
+      set side [expr {abs($from_x - $left) + abs($to_x - $left) <= abs($from_x - $right) + abs($to_x - $right) ? $left : $right}]
+      return [list $from_x $from_y $side $from_y $side $to_y $to_x $to_y]
+    }
+    if {$low_y <= $y_max && $high_y >= $y_min && $low_x > $x_min && $high_x < $x_max} {
+      set below [expr {$low_y - $macro_clearance}]
+      set above [expr {$high_y + $macro_clearance}]
+      set side [expr {abs($from_y - $below) + abs($to_y - $below) <= abs($from_y - $above) + abs($to_y - $above) ? $below : $above}]
+      return [list $from_x $from_y $from_x $side $to_x $side $to_x $to_y]
     }
   }
-  if {![llength $spare_pins] || $worst <= $repair_slew} {
-    continue
+  return [list $from_x $from_y $to_x $to_y]
+}
+
+# Point at a distance along a way
+proc way_point {way distance} {
+  foreach {x0 y0} [lrange $way 0 1] break
+  foreach {x1 y1} [lrange $way 2 end] {
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $length && $length > 0} {
+      set share [expr {$distance / double($length)}]
+      return [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
+    }
+    set distance [expr {$distance - $length}]
+    set x0 $x1
+    set y0 $y1
   }
-  set load_x 0.0
-  set load_y 0.0
-  foreach iterm $spare_pins {
-    lassign [center [$iterm getInst]] pin_x pin_y
-    set load_x [expr {$load_x + $pin_x / double([llength $spare_pins])}]
-    set load_y [expr {$load_y + $pin_y / double([llength $spare_pins])}]
+  return [list $x0 $y0]
+}
+
+proc way_length {way} {
+  set length 0
+  foreach {x0 y0} [lrange $way 0 1] break
+  foreach {x1 y1} [lrange $way 2 end] {
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+    set x0 $x1
+    set y0 $y1
   }
-  set tap_distance inf
-  foreach iterm [$net getITerms] {
-    if {[lsearch -exact $spare_pins $iterm] >= 0} {
+  return $length
+}
+
+proc buffer_slow_nets {} {
+  global block touched used repair_slew buffer_reach direct_reach dbu buffer_cells
+  estimate_parasitics -placement
+  set buffered 0
+  foreach name [lsort [dict keys $touched]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [string match *_tie_* $name]} {
       continue
     }
-    lassign [center [$iterm getInst]] pin_x pin_y
-    if {abs($pin_x - $load_x) + abs($pin_y - $load_y) < $tap_distance} {
-      set tap_distance [expr {abs($pin_x - $load_x) + abs($pin_y - $load_y)}]
-      set tap_x $pin_x
-      set tap_y $pin_y
+    set spare_driven 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [dict exists $used [[$iterm getInst] getName]]} {
+        set spare_driven [expr {![dict exists $buffer_cells [[$iterm getInst] getName]]}]
+        set driver $iterm
+      }
+    }
+    set loads {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {SCD SCE}} {
+        continue
+      }
+      if {$spare_driven || ([dict exists $used [$inst getName]] && ![dict exists $buffer_cells [$inst getName]])} {
+        lappend loads $iterm
+        set pin [get_pins -quiet [pin_name $iterm]]
+        if {[llength $pin]} {
+          set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+      }
+    }
+    if {![llength $loads] || $worst <= $repair_slew} {
+      continue
+    }
+    # Loads far apart get a chain each
+    set clusters {}
+    foreach iterm $loads {
+      lassign [center [$iterm getInst]] pin_x pin_y
+      set placed 0
+      for {set index 0} {$index < [llength $clusters]} {incr index} {
+        lassign [lindex $clusters $index] seed_x seed_y members
+        if {abs($pin_x - $seed_x) + abs($pin_y - $seed_y) <= $buffer_reach * $dbu} {
+          lset clusters $index 2 [concat $members [list $iterm]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend clusters [list $pin_x $pin_y [list $iterm]]
+      }
+    }
+    foreach cluster $clusters {
+      set members [lindex $cluster 2]
+      set load_x 0.0
+      set load_y 0.0
+      foreach iterm $members {
+        lassign [center [$iterm getInst]] pin_x pin_y
+        set load_x [expr {$load_x + $pin_x / double([llength $members])}]
+        set load_y [expr {$load_y + $pin_y / double([llength $members])}]
+      }
+      set tap_distance inf
+      foreach iterm [$net getITerms] {
+        if {[lsearch -exact $loads $iterm] >= 0 || ($spare_driven && $iterm ne $driver)} {
+          continue
+        }
+        lassign [center [$iterm getInst]] pin_x pin_y
+        if {abs($pin_x - $load_x) + abs($pin_y - $load_y) < $tap_distance} {
+          set tap_distance [expr {abs($pin_x - $load_x) + abs($pin_y - $load_y)}]
+          set tap_x $pin_x
+          set tap_y $pin_y
+        }
+      }
+      set way [chain_way $tap_x $tap_y $load_x $load_y]
+      set tap_distance [way_length $way]
+      if {$spare_driven && $tap_distance < $direct_reach * $dbu} {
+        continue
+      }
+      # Behind a spare flop the first stretch is half as long as the others
+      set offset 0.0
+      if {$spare_driven && [string match *sdfxtp* [[[$driver getInst] getMaster] getName]]} {
+        set offset 0.5
+      }
+      set stretches [expr {max(1, int(ceil($tap_distance / $dbu / $buffer_reach + $offset)))}]
+      set count [expr {max(1, $stretches - 1)}]
+      set input $net
+      for {set index 1} {$index <= $count} {incr index} {
+        set share [expr {$stretches == 1 ? 0.0 : ($index - $offset) / ($stretches - $offset)}]
+        set input [spare_buffer $input {*}[way_point $way [expr {$tap_distance * $share}]] [derive::plain $name]]
+      }
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $input
+      }
+      incr buffered
+      puts [format "eco_b1: net %s, %.2f ns at %d of %d loads, %d buffers over %.0f um" \
+        [derive::plain $name] $worst [llength $members] [llength $loads] $count [expr {$tap_distance / double($dbu)}]]
     }
   }
-  set stretches [expr {max(1, int(ceil($tap_distance / $dbu / $buffer_reach)))}]
-  set count [expr {max(1, $stretches - 1)}]
-  set input $net
-  for {set index 1} {$index <= $count} {incr index} {
-    set share [expr {$stretches == 1 ? 0.0 : double($index) / $stretches}]
-    set input [spare_buffer $input [expr {$tap_x + ($load_x - $tap_x) * $share}] \
-      [expr {$tap_y + ($load_y - $tap_y) * $share}] [derive::plain $name]]
-  }
-  foreach iterm $spare_pins {
-    $iterm disconnect
-    $iterm connect $input
-  }
-  puts [format "eco_b1: net %s, %.2f ns at %d spare inputs, %d buffers over %.0f um" \
-    [derive::plain $name] $worst [llength $spare_pins] $count [expr {$tap_distance / double($dbu)}]]
+  return $buffered
 }
+
+buffer_slow_nets
 
 # Function of the edited database
 # It is modelled again and simulated against B1 on new values, with each spare
