@@ -56,9 +56,8 @@ rule, under which a turn whose first window carries the kick bit writes no
 orbit average and seeds no slot. The pins, their order and positions, the
 outline, the power straps and the abstract are the same in both revisions, so
 the chip's floorplan and routing need no change. The timing models of B1 are
-written from B1's own layout; its spare cells sit on paths inside the block,
-and the port arcs differ from A0's by a few picoseconds at most (see the run
-records for each revision's figures).
+written from B1's own layout, so the chip times B1 with B1's set; the spare
+cells that B1 uses sit on paths between the block's own registers.
 
 Floorplan and pins
 ==================
@@ -76,18 +75,38 @@ Power
 
 VPWR and VGND are met5 straps that run east-west across the block, with pins
 at both ends on the west and east edges, where the chip's ring should abut.
-The block's static drop on the workload is 0.27% (run r07), inside the 1.5%
-share that the block takes of the 3% limit; the chip's grid up to the ring
-keeps the other 1.5%. Power on the sustained workload is about 215 mW at the
-typical corner, 126 mW of it in the twelve SRAMs.
+The block's static drop on the workload is 0.26% on either rail (4.7 mV,
+A0 in run r15), inside the 1.5% share that the block takes of the 3% limit;
+the chip's grid up to the ring keeps the other 1.5%. Power on the sustained
+workload is 219.5 mW at the typical corner (A0, r15). The SRAMs' views give
+only what their Liberty states, so the figure is an estimate. B1's figures
+are in its run record.
 
 Clocks and resets
 =================
 
 ``core_clk`` (100 MHz) and ``link_clk`` (125 MHz) are asynchronous, and the
 block synchronizes everything that crosses. Each clock's tree is built inside
-the block; its insertion delay at the slow corner is about 7.0 ns on
-``core_clk`` and 2.0 ns on ``link_clk`` to the port registers. Input budgets
+the block, the same in both revisions. The chip balances its other sinks of
+each clock to the block's insertion delay, counted from the clock pin on
+the routed layout (run r15):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ss 1.60 V 100 C: insertion, mean
+     - ff 1.95 V −40 C: insertion, mean
+   * - ``core_clk``
+     - 6.31 to 6.80 ns, 6.52 ns
+     - 2.28 to 2.45 ns, 2.36 ns
+   * - ``link_clk``
+     - 1.88 to 1.92 ns, 1.90 ns
+     - 0.69 to 0.72 ns, 0.70 ns
+
+``core_clk``'s insertion and skew are over the specification's targets (5.5
+ns and 0.30 ns at ss), which is listed as open; the block's own timing
+includes that skew. Input budgets
 are 5.0 ns on the samples and 4.0 ns on ``rst_n``, ``turn_marker`` and
 ``freeze``, output data is valid 3.5 ns before the next ``link_clk`` edge,
 and every port expects a driver like ``sky130_fd_sc_hd__buf_2`` and a 10 fF

@@ -690,8 +690,9 @@ status register. The framer's registered cut pulse has no load in A0, so
 synthesis removed it, and B1 forms the cut again from the window flag and the
 input register.
 
-B1 builds its two flops and fifteen gates from the spare groups, whose two
-flops each sit on an ungated ``core_clk`` leaf. The kick flop
+B1 builds its two flops and 23 gates from the spare groups, whose two flops
+each sit on an ungated ``core_clk`` leaf, and ten more spare and2 cells buffer
+its long new nets (run r15). The kick flop
 (``u_orbit.kick_turn``) is loaded from the header's kick bit when the first
 beat of a turn's first window is in the orbit unit's first stage, at the same
 edge as ``orbit_we`` for that beat. One AND gate then blocks ``orbit_we``
@@ -707,8 +708,9 @@ The framing-error flop (``u_packet.framing_error``) takes its set and clear
 from the beat in the framer's input register, one edge before the packet unit
 decodes a read of that beat. A data beat is an error when the previous beat's
 index, one stage on, is 15: that beat was a 16th beat, or a gap took its place
-and set the bit already. One multiplexer on the read value's bit 19 selects
-the flop at address 0x06, where A0 reads 0.
+and set the bit already. Eight gates on the read value's bit 19 select the
+flop at address 0x06, where A0 reads 0, and keep every other register's bit
+19 as in A0.
 
 RTL freeze
 ==========

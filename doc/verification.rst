@@ -176,6 +176,10 @@ agreed, the proof did not (bit 19 of every other register read back the
 framing error), and the bench's ``config`` run on the routed netlist failed
 as well. The search was removed, and the stage now copies B1's own cells.
 
+B1's gate-level simulation, the DR-10 run with random SRAM contents
+included, ran in the sign-off command's ``gatesim`` group on B1's routed
+netlist and passed (run r15).
+
 The project's own checks
 ========================
 

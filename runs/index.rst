@@ -165,5 +165,16 @@ of macros, halos and keep-out.
      - 1,418 core_clk tree cells
      - 47.3%
 
-``runs/signoff.csv`` holds the main figures of r13, written by the sign-off
-command's ``--record`` option; later whole runs are held within 2% of it.
+   * - `r15 <r15.rst>`_
+     - 3d86673, release run
+     - A0 and B1 to GDS, whole sign-off of each: OPEN (listed items only)
+     - A0 +0.064 / +1.804, B1 +0.077 / +1.804 (sign-off)
+     - 0
+     - +0.097 (ff), both
+     - as r11
+     - 0 (router), 0 (DRC deck), both
+     - A0 as r13; B1 35 spare cells used
+     - 47.3%
+
+``runs/signoff.csv`` holds the main figures of both revisions from r15,
+written by the sign-off command's ``--record`` option.

@@ -13,7 +13,7 @@ parasitics and used two.
    PASS  slack, electrical, routing, lvs, drc, ir, power, gatesim, bench,
          coverage, mutants, equiv, clocks, sdc, constrained, ... (27 groups)
    OPEN  goals        fail die_area_um2: 5.2754e+06 (at most 5.085e+06) [open: r11 ...]
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no locked limits beside the clone, so nothing was compared)
    SIGNOFF OPEN htp_core (not signed off): 27 passed; open: goals
 
 The clone lay outside the workspace, so the lock comparison did not run; the

@@ -1,0 +1,99 @@
+===============================
+Helmsdale-HTP core: release 1.0
+===============================
+
+Release 1.0 is ``htp_core`` in both revisions: A0, the first tape-out, and
+B1, its metal-only respin. It is the commit tagged ``v1.0``; the layouts and
+sign-off figures below come from run r15, one ``make signoff`` from a clean
+checkout of 3d86673, whose later commits change only documents.
+
+Contents
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A0
+     - B1
+   * - RTL
+     - ``rtl/``, frozen at b78f9cc
+     - A0's with ``eco/b1.patch`` (``make b1-src``)
+   * - layout
+     - ``make gds``: synthesis, floorplan, placement, clock tree, routing,
+       ECO rounds, fill, GDS
+     - ``make b1``: ECO on A0's routed database with spare cells only, then
+       A0's final stage and GDS
+   * - hand-off set (``make views``)
+     - ``build/handoff/``
+     - ``build/handoff/b1/``, with the spare-cell map, the layer XOR and the
+       equivalence report
+   * - sign-off configuration
+     - ``signoff/htp_core.toml``
+     - ``signoff/htp_core_b1.toml``, with A0's final layout frozen below the
+       metal
+
+Both hand-off sets hold the GDS, LEF, Liberty at the slow and fast corners,
+the routed netlist, SPEF at both extraction corners and the SDC of each mode;
+``doc/integration.rst`` describes them and what the chip sees change from A0
+to B1.
+
+Sign-off
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Result of the sign-off command (r15)
+     - Open groups
+   * - A0 (``htp_core``)
+     - SIGNOFF OPEN, 28 groups passed
+     - goals: die area 5,275,422 um2 against the 5,085,000 um2 goal
+   * - B1 (``htp_core_b1``)
+     - SIGNOFF OPEN, 28 groups passed, ``frozen`` among them
+     - goals: the same die area; electrical: one net at ss, 6 pins at 1.553
+       ns of slew against 1.5 ns and 106.4 fF against 102.5 fF
+
+Neither revision is signed off: only SIGNOFF PASS would sign one off. Every
+open group fails only on items that ``signoff/pending`` lists with their
+figures and causes, after the attempts that the run records describe. DRC and LVS are
+clean on both layouts, both routed netlists are proved equal to their RTL,
+and the layer XOR of B1 against A0 is empty on all 35 layers through li1.
+
+Figures
+=======
+
+The README's table of targets and results gives every figure of both
+revisions with its source. In short: setup slack at ss +0.064 ns (A0) and +0.077 ns (B1), hold
+slack at ff +0.097 ns in both, 16.0 core cycles per window and at most 32
+cycles of latency, 219.5 mW at tt on the workload, 0.26% static drop, and
+B1 built from 35 of 2,124 spare cells.
+
+Open items
+==========
+
+Each of these is listed in ``signoff/pending`` with its figures, or in the
+document named.
+
+- Die area and utilization: 5,275,422 um2 against the 5,085,000 um2 goal and
+  47.3% against the 55% target. Three floorplans at the smaller outline
+  reached 55% at placement and did not route (r08 to r10).
+- Clock tree: ``core_clk`` has 6.31 to 6.80 ns of insertion and 0.486 ns of
+  skew at ss against 5.5 ns and 0.30 ns (r13), and a designed trunk missed
+  both too (r14). The integration notes give the insertion that the chip
+  balances to.
+- B1's kick flop output net: 1.553 ns and 106.4 fF at ss against 1.5 ns and
+  102.5 fF, on a spare flop with one drive strength (r15).
+- Design review finding R5-11: the spare-reach check measures to a group's
+  centre, while groups in narrow channels spread over up to 71 um
+  (``doc/design_review.rst``).
+- Mutant 20, the reset value of ``record_first``, survives; no output sees it
+  (``doc/verification.rst``).
+- Slack through the SRAMs rests on their typical-only timing view with a 10%
+  derate, and their power on what their Liberty states; both are estimates.
+- The equivalence proofs run with glitch and crossing checks off, which the
+  sign-off command's crossings check and the synchronizers cover in
+  structure only.
+- The B1 ECO finds what to change by simulation; its result stands on the
+  proof of B1's routed netlist, which is part of CI and ``make signoff``.
