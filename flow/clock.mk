@@ -39,3 +39,17 @@ check-clock-fails: $(CLOCK_DB)
 	  $(PNR) -exit flow/clock_check.tcl > $(CLOCK_BAD)/moved/check.log 2>&1; then \
 	  cat $(CLOCK_BAD)/moved/clock_check_slow.txt; echo "the clock check passed a leaf fed from the root"; exit 1; fi
 	@grep "^clock core_clk free .* FAIL skew$$" $(CLOCK_BAD)/moved/clock_check_slow.txt
+
+# Levels of the core_clk tree at both corners: cells, loads, wire and delay by
+# level, and the stages to the latest and earliest clock pin.  An analysis
+# without limits; it fails only where it cannot time the tree.
+.PHONY: clock-levels
+clock-levels: $(CLOCK_DB)
+	@mkdir -p $(FLOW)/logs $(CLOCK_REPORTS)
+	@for corner in slow fast; do \
+	  rm -f $(CLOCK_REPORTS)/clock_levels_$$corner.txt; \
+	  CLOCK_CHECK_DB=$(CLOCK_DB) CLOCK_CHECK_OUT=$(CLOCK_REPORTS) CLOCK_CHECK_CORNER=$$corner \
+	    $(PNR) -exit flow/clock_levels.tcl > $(FLOW)/logs/clock_levels_$$corner.log 2>&1 \
+	    || { tail -n 20 $(FLOW)/logs/clock_levels_$$corner.log; exit 1; }; \
+	  cat $(CLOCK_REPORTS)/clock_levels_$$corner.txt; \
+	done
