@@ -498,7 +498,12 @@ delay cells to balance the branches, was tried on r13's floorplan (run r14):
 routed, it gave 5.18 to 5.55 ns and 0.373 ns at ss, so it missed both targets as well,
 and the ECO stage's repair rounds on it were rejected, which left 532 slew and
 capacitance violations on the scan-enable tree. That trial was not taken into
-the flow. The miss is listed in ``signoff/pending``. Because the chip balances
+the flow. ``make clock-levels`` shows where the builder's delay goes (run
+r16): its first eleven levels fan out by 1.0 to 2.2 on average and take 4.7 ns
+of the 6.8 ns at ss, while the wires along the latest way take 0.4 ns. None
+of the builder's own settings for distance, slew, clusters or gate copies
+shortened that top (r16), so a tree that meets the targets needs its top
+levels laid by design. The miss is listed in ``signoff/pending``. Because the chip balances
 its other ``core_clk`` sinks to the block's insertion, the integration notes
 give the figures at both corners.
 

@@ -176,5 +176,16 @@ of macros, halos and keep-out.
      - A0 as r13; B1 35 spare cells used
      - 47.3%
 
+   * - `r16 <r16.rst>`_
+     - ad566c6, analysis and trials (not committed)
+     - r15's layout read; tree stage and B1 ECO tried
+     - as r15
+     - 0
+     - as r15
+     - as r15
+     - as r15
+     - as r15
+     - 47.3%
+
 ``runs/signoff.csv`` holds the main figures of both revisions from r15,
 written by the sign-off command's ``--record`` option.
