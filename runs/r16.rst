@@ -1,13 +1,14 @@
-=====================================================
-r16: where core_clk's insertion goes, and two trials
-=====================================================
+=================================================
+r16: where core_clk's insertion goes, and trials
+=================================================
 
 Analysis of release 1.0's A0 layout (run r15, whose A0 is r13's to the byte)
-and three trials on it after the release, none of which was taken into the
-flow: the tree builder's own settings, its evening of a routed tree, and a
-twin flop for B1's kick register. No layout of this run replaces r15's, and
-no sign-off run was made, so runs/signoff.csv stays at r15. Every run here
-used four or eight threads on a working copy of commit ad566c6.
+and trials on it after the release, none of which was taken into the flow:
+the tree builder's own settings, the router's evening of a routed tree, a
+trunk with the clock gates one level up, and a twin flop for B1's kick
+register. No layout of this run replaces r15's, and no sign-off run was
+made, so runs/signoff.csv stays at r15. Every run here used four or eight
+threads on a working copy of commit ad566c6.
 
 The tree level by level
 =======================
@@ -65,8 +66,8 @@ The tree stage alone, from r15's placement (the committed ``flow/cts.tcl``
 with one option added to ``clock_tree_synthesis`` each time), judged by the
 clock check on global routes (``CLOCK_PARASITICS=global``). The first line is
 the stage as committed; the router's own names for the options are in
-``tools/README.rst``. On global routes the stock tree reads 0.3 ns later
-and 0.12 ns wider at ss than routed and extracted (r13: 6.31 to 6.80 ns, skew
+``tools/README.rst``. On global routes the stock tree reads 0.3 to 0.4 ns
+later and 0.12 ns wider at ss than routed and extracted (r13: 6.31 to 6.80 ns, skew
 0.486).
 
 .. list-table::
@@ -121,6 +122,17 @@ and took back every step that cost hold.
 These settings stay as committed. A tree that meets the specification's
 targets needs its top levels laid by design, as r14 tried; the specification's
 clock section says so.
+
+One more trunk trial followed, r14's trunk script (not committed) with each
+clock gate's clock pin on its tap's trunk net instead of a feeder buffer
+beside the tap, to start the gated branches one level earlier. Its own
+balance rounds on global routes ended with the clock pins at 4.91 to 5.28 ns
+at ss, but the clock check on a new global route read 5.19 to 5.94 ns and
+0.748 ns of skew at ss (2.00 to 2.33 ns, 0.334 ns at ff), with the gated
+branches last, against r14's 5.43 to 5.85 ns and 0.425 ns on global routes.
+The likely causes, not measured apart: each gate, placed in the middle of
+its registers, now hangs on a trunk net by a wire of its own, and a balance
+made before routing again did not hold from one global route to the next.
 
 A twin flop for B1's kick register
 ==================================
