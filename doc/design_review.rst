@@ -363,5 +363,8 @@ review of the same kind, which added the findings R3-2 to R3-12.
        check measures to the group's centre
      - low
      - open in the check; on r07's outline every channel has at least 28 um
-       of rows between the halos
+       of rows between the halos. A probe in run r16 measured, on r15's
+       placement, each row point's distance to the nearest spare cell of each
+       type (at the cell's origin): 99.3 to 106.4 um, with and2_2, mux2_2 and
+       or2_2 just past the 106.1 um reach at the die's south-east corner
      - not covered

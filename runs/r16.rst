@@ -156,6 +156,24 @@ next state follows the register, which by this reasoning no starting state
 of the RTL gives. The twin is
 therefore not taken, and the kick net stays listed in ``signoff/pending``.
 
+Spare reach by cell type
+========================
+
+The floorplan check measures each row point's distance to the centre of the
+nearest spare group (design review R5-11). A probe, a copy of that check
+measuring instead to the nearest cell of each spare type at the cell's origin,
+gave on r15's placement (``3_place.def``, every 5 um of every free row):
+
+.. code-block:: text
+
+   sdfxtp_1 99.3   a21oi_2 99.5   inv_2 99.5   xor2_2 99.6   o21ai_2 100.4
+   nor2_2 100.6    nand2_2 101.1  conb_1 102.4 or2_2 103.7   mux2_2 104.6
+   and2_2 106.4    (reach of a 150 um grid: 106.1 um; group centres: 99.0)
+
+Three types lie just past the reach, all at the die's south-east corner,
+where the nearest group's cells spread along its row. The check is unchanged,
+and R5-11 stays open with these figures.
+
 Hand-off views
 ==============
 
