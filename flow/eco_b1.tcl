@@ -1207,6 +1207,49 @@ proc derive::map_table {table} {
   return [best_tree $table]
 }
 
+# A register's next state as a hold multiplexer: the register's own output on
+# A0, the value loaded on A1 and the load condition on S, where the next state
+# has that form and it takes no more cells than the plain mapping.  The
+# register's output then has one load in its next-state logic, where the
+# plain mapping of the kick register put one in each of two multiplexers
+# 160 um apart, and a spare flop's small output stage drives less wire.
+proc derive::hold_tree {table position} {
+  variable full
+  variable kinds
+  if {$position < 0 || ![dict exists $kinds mux2]} {
+    return ""
+  }
+  lassign [cofactors $table $position] low high
+  if {$low == $high || ($low & ~$high & $full) != 0} {
+    return ""
+  }
+  set load [expr {~($low ^ $high) & $full}]
+  if {$load == 0} {
+    return ""
+  }
+  # The value loaded matters only where the load condition holds: an input,
+  # its complement or a constant that agrees with it there serves as well.
+  variable projections
+  set values [list $low $high 0 $full]
+  foreach projection $projections {
+    lappend values $projection [expr {$full ^ $projection}]
+  }
+  set best ""
+  foreach value $values {
+    if {($value & $load) != ($low & $load)} {
+      continue
+    }
+    set option [list gate mux2 [list input $position] [map_table $value] [map_table $load]]
+    if {$best eq "" || [tree_cost $option] < [tree_cost $best]} {
+      set best $option
+    }
+  }
+  if {[tree_cost $best] > [tree_cost [map_table $table]]} {
+    return ""
+  }
+  return $best
+}
+
 # Patch netlist
 # Gates go to derive::gates as {name kind pins}, pins as {net NAME} or
 # {constant VALUE}; A0 nets are named as the database names them.
@@ -1314,8 +1357,10 @@ proc derive::piece_table {net variables leaves tables_name} {
 }
 
 # B1's cells of a patch, collapsed into pieces of up to six inputs and mapped;
-# returns the reference of the root's value, inverted if asked
-proc derive::emit_cone {root lines leaves invert output} {
+# returns the reference of the root's value, inverted if asked.  For a new
+# register's next state, hold names the register's own output net, and the
+# root piece is tried as a hold multiplexer.
+proc derive::emit_cone {root lines leaves invert output {hold ""}} {
   variable piece_inputs
   variable full
   upvar #0 ::derive::b1 b1
@@ -1394,7 +1439,14 @@ proc derive::emit_cone {root lines leaves invert output} {
         lappend inputs [leaf_reference [dict get $leaves $variable]]
       }
     }
-    dict set references $net [emit_tree [map_table $table] $inputs $name]
+    set tree ""
+    if {$net == $root && $hold ne ""} {
+      set tree [hold_tree $table [lsearch -exact $variables $hold]]
+    }
+    if {$tree eq ""} {
+      set tree [map_table $table]
+    }
+    dict set references $net [emit_tree $tree $inputs $name]
   }
   return [dict get $references $root]
 }
@@ -1425,7 +1477,7 @@ proc derive::build {result} {
     lassign $next_state instance d_net q_net lines leaves
     set role next:[regsub {\$.*$} $instance {}]
     set before [llength $gates]
-    set reference [emit_cone $d_net $lines $leaves 0 ""]
+    set reference [emit_cone $d_net $lines $leaves 0 "" $q_net]
     puts "eco_b1: next state of $instance takes [expr {[llength $gates] - $before}] gates"
     lappend flops [list [regsub {\$.*$} $instance {}] $reference [register_net O:$instance/Q]]
   }
@@ -2405,9 +2457,10 @@ proc buffer_slow_nets {} {
       if {$spare_driven && $tap_distance < $direct_reach * $dbu} {
         continue
       }
-      # Behind a spare flop the first stretch is half as long as the others
+      # Behind a spare flop, and where an A0 net is extended, the first stretch
+      # is half as long as the others: the A0 driver keeps its own loads too
       set offset 0.0
-      if {$spare_driven && [string match *sdfxtp* [[[$driver getInst] getMaster] getName]]} {
+      if {!$spare_driven || [string match *sdfxtp* [[[$driver getInst] getMaster] getName]]} {
         set offset 0.5
       }
       set stretches [expr {max(1, int(ceil($tap_distance / $dbu / $buffer_reach + $offset)))}]
