@@ -148,7 +148,7 @@ On the final stage's extraction the B1 layout then had no slew, capacitance
 or fanout violation in any scene, setup +0.057 ns at ss and hold +0.097 ns at
 ff, and the ECO's own simulation against B1 (16,384 vectors, 11,108
 endpoints) agreed. The equivalence proof of B1's routed netlist against B1's
-RTL gave no answer (exit 2 after 416 s, with 466 registers left unpaired). The
+RTL gave no answer (exit 2 after 416 s, its search budget spent). The
 proof claims that the netlist can replace the RTL from any starting state,
 and a twin can power up apart from its register: for the first clock cycle
 the orbit unit's write enable then follows the twin while the register's own
