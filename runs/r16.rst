@@ -154,7 +154,8 @@ and a twin can power up apart from its register: for the first clock cycle
 the orbit unit's write enable then follows the twin while the register's own
 next state follows the register, which by this reasoning no starting state
 of the RTL gives. The twin is
-therefore not taken, and the kick net stays listed in ``signoff/pending``.
+therefore not taken. Run r17 cleared the kick net by mapping the register's
+next state as one hold multiplexer instead.
 
 Spare reach by cell type
 ========================
