@@ -1,6 +1,46 @@
-===============================
-Helmsdale-HTP core: release 1.0
-===============================
+================================
+Helmsdale-HTP core: the releases
+================================
+
+Release 1.1
+===========
+
+Release 1.1 is the commit tagged ``v1.1``. Its A0 is release 1.0's: the
+same RTL, the same flow and, built from a clean checkout in run r17, the same
+final DEF to the byte, so A0's sign-off result and figures are r15's. Its B1
+is rebuilt: the ECO stage now maps a new register's next state, where it is a
+hold, as one multiplexer with the register's own output on A0, and a chain
+that extends an A0 net starts with a half stretch. B1's kick register then
+drives one load in its own logic, and the net that release 1.0 listed over
+its slew and capacitance limits is gone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Result of the sign-off command
+     - Open groups
+   * - A0 (``htp_core``)
+     - SIGNOFF OPEN, 28 groups passed (r15, and again in r17)
+     - goals: die area 5,275,422 um2 against the 5,085,000 um2 goal
+   * - B1 (``htp_core_b1``)
+     - SIGNOFF OPEN, 29 groups passed, ``frozen`` among them (r17)
+     - goals: the same die area
+
+Neither revision is signed off: only SIGNOFF PASS would sign one off. B1's
+figures: setup slack at ss +0.063 ns, hold at ff +0.097 ns, no slew,
+capacitance or fanout violation at any corner, 219.5 mW at tt on the
+workload, 33 of 2,124 spare cells used (2 flops, 23 gates, 8 buffers), layer
+XOR against A0 empty on all 35 layers through li1, routed netlist proved
+equal to B1's RTL. The open items of release 1.0 below stand but for B1's
+kick net; run r16 adds where the clock tree's delay goes and R5-11's figures
+by cell type.
+
+The hand-off sets of ``make views`` follow from the same commands; B1's set
+changes with B1's layout, A0's does not.
+
+Release 1.0
+===========
 
 Release 1.0 is ``htp_core`` in both revisions: A0, the first tape-out, and
 B1, its metal-only respin. It is the commit tagged ``v1.0``; the layouts and
@@ -8,7 +48,7 @@ sign-off figures below come from run r15, one ``make signoff`` from a clean
 checkout of 3d86673, whose later commits change only documents.
 
 Contents
-========
+--------
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +79,7 @@ the routed netlist, SPEF at both extraction corners and the SDC of each mode;
 to B1.
 
 Sign-off
-========
+--------
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +102,7 @@ clean on both layouts, both routed netlists are proved equal to their RTL,
 and the layer XOR of B1 against A0 is empty on all 35 layers through li1.
 
 Figures
-=======
+-------
 
 The README's table of targets and results gives every figure of both
 revisions with its source. In short: setup slack at ss +0.064 ns (A0) and +0.077 ns (B1), hold
@@ -71,7 +111,7 @@ cycles of latency, 219.5 mW at tt on the workload, 0.26% static drop, and
 B1 built from 35 of 2,124 spare cells.
 
 Open items
-==========
+----------
 
 Each of these is listed in ``signoff/pending`` with its figures, or in the
 document named.

@@ -696,8 +696,8 @@ synthesis removed it, and B1 forms the cut again from the window flag and the
 input register.
 
 B1 builds its two flops and 23 gates from the spare groups, whose two flops
-each sit on an ungated ``core_clk`` leaf, and ten more spare and2 cells buffer
-its long new nets (run r15). The kick flop
+each sit on an ungated ``core_clk`` leaf, and eight more spare and2 cells buffer
+its long new nets (run r17). The kick flop
 (``u_orbit.kick_turn``) is loaded from the header's kick bit when the first
 beat of a turn's first window is in the orbit unit's first stage, at the same
 edge as ``orbit_we`` for that beat. One AND gate then blocks ``orbit_we``

@@ -174,11 +174,13 @@ function of a few signals that matched the vectors, and on A0's final layout
 it took "address is not TRACK" for the select of STATUS bit 19; every vector
 agreed, the proof did not (bit 19 of every other register read back the
 framing error), and the bench's ``config`` run on the routed netlist failed
-as well. The search was removed, and the stage now copies B1's own cells.
+as well. The search was removed, and the stage now copies B1's own cells. A new
+register whose next state holds its value is mapped as one multiplexer with
+the register's output on A0, where that takes no more cells (run r17).
 
 B1's gate-level simulation, the DR-10 run with random SRAM contents
 included, ran in the sign-off command's ``gatesim`` group on B1's routed
-netlist and passed (run r15).
+netlist and passed (runs r15 and r17).
 
 The project's own checks
 ========================

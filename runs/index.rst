@@ -187,5 +187,17 @@ of macros, halos and keep-out.
      - as r15
      - 47.3%
 
-``runs/signoff.csv`` holds the main figures of both revisions from r15,
-written by the sign-off command's ``--record`` option.
+   * - `r17 <r17.rst>`_
+     - b682d88 and 36ed247, release run 1.1
+     - A0 and B1 to GDS, whole sign-off of each: A0 OPEN, B1 OPEN after its
+       stale pending row was removed (listed items only)
+     - A0 +0.064 / +1.804, B1 +0.063 / +1.804 (sign-off)
+     - 0
+     - +0.097 (ff), both
+     - as r11
+     - 0 (router), 0 (DRC deck), both
+     - A0 as r13; B1 33 spare cells used
+     - 47.3%
+
+``runs/signoff.csv`` holds the main figures of both revisions from r17,
+written by the sign-off command's ``--record`` option (A0's are r15's).

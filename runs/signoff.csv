@@ -24,8 +24,8 @@ htp_core_b1,exceptions,25
 htp_core_b1,hold_slack_ns,0.096699
 htp_core_b1,max_delays_ns,8
 htp_core_b1,period_ns,10
-htp_core_b1,power_mw,219.53
-htp_core_b1,setup_slack_ns,0.077202
+htp_core_b1,power_mw,219.523
+htp_core_b1,setup_slack_ns,0.063496
 htp_core_b1,synth_cells,42961
 htp_core_b1,timed_endpoints,43312
-htp_core_b1,wire_length_um,4.58805e+06
+htp_core_b1,wire_length_um,4.58726e+06
