@@ -503,7 +503,14 @@ r16): its first eleven levels fan out by 1.0 to 2.2 on average and take 4.7 ns
 of the 6.8 ns at ss, while the wires along the latest way take 0.4 ns. None
 of the builder's own settings for distance, slew, clusters or gate copies
 shortened that top (r16), so a tree that meets the targets needs its top
-levels laid by design. The miss is listed in ``signoff/pending``. Because the chip balances
+levels laid by design. Run r18 rebuilt r14's trunk with the clock gates
+that stand in their tap's channel on the tap's trunk net: routed, it met both
+insertion targets (5.07 to 5.48 ns at ss, 1.82 to 2.02 ns at ff) and missed
+both skew targets (0.408 and 0.205 ns). A balance of its branches with delay
+cells on the routed extraction (r18) held where it changed only the kinds of
+cells on short nets, and failed where it rewired trunk nets or where
+legalization moved new cells far; that trial was not taken into the flow
+either. The miss is listed in ``signoff/pending``. Because the chip balances
 its other ``core_clk`` sinks to the block's insertion, the integration notes
 give the figures at both corners.
 

@@ -199,5 +199,16 @@ of macros, halos and keep-out.
      - A0 as r13; B1 33 spare cells used
      - 47.3%
 
+   * - `r18 <r18.rst>`_
+     - 906fa7f, trunk and balance trials (not committed)
+     - r15's placement; tree stage to routing, ECO stage's balance tried
+     - +0.462 / +1.160 (route stage, first trial)
+     - 0
+     - +0.081 (ff, route stage)
+     - not recorded
+     - 0 (router)
+     - r13's placement
+     - 47.3%
+
 ``runs/signoff.csv`` holds the main figures of both revisions from r17,
 written by the sign-off command's ``--record`` option (A0's are r15's).
