@@ -510,7 +510,14 @@ both skew targets (0.408 and 0.205 ns). A balance of its branches with delay
 cells on the routed extraction (r18) held where it changed only the kinds of
 cells on short nets, and failed where it rewired trunk nets or where
 legalization moved new cells far; that trial was not taken into the flow
-either. The miss is listed in ``signoff/pending``. Because the chip balances
+either. Runs r19 and r20 took that trunk into the flow, with a balance of
+five rounds in the ECO stage, each routed and extracted as sign-off
+extracts: ``core_clk`` then met both skew targets (0.275 ns at ss, 0.123 ns
+at ff) and the fast corner's insertion (1.92 to 2.04 ns), and missed the slow
+corner's by 2 ps (5.23 to 5.502 ns), on the sign-off extraction that the
+clock check used in those runs. B1's ECO on that A0 missed setup by
+0.808 ns, so the flow went back to the builder's tree after r20. The miss is
+listed in ``signoff/pending``. Because the chip balances
 its other ``core_clk`` sinks to the block's insertion, the integration notes
 give the figures at both corners.
 

@@ -210,5 +210,28 @@ of macros, halos and keep-out.
      - r13's placement
      - 47.3%
 
+   * - `r19 <r19.rst>`_
+     - be0d0f2, release run (reverted)
+     - A0 to GDS with the designed trunk; A0's sign-off stopped in the
+       netlist groups (a wire and a cell of one name); B1 to GDS
+     - +0.088 / +1.591 (final stage)
+     - 0
+     - +0.071 (ff, final stage)
+     - 3,981 congested gcells at global route
+     - 0 (router)
+     - 54,023 logic cells, 3,618 clock cells
+     - 47.3%
+
+   * - `r20 <r20.rst>`_
+     - 970d719, release run (reverted)
+     - r19 with nets named apart: A0 SIGNOFF OPEN (goals only); B1 to GDS, setup −0.808 ns (final stage)
+     - +0.088 / +1.591 (final stage)
+     - 0
+     - +0.071 (ff, final stage)
+     - as r19
+     - 0 (router)
+     - as r19; B1 39 spare cells used
+     - 47.3%
+
 ``runs/signoff.csv`` holds the main figures of both revisions from r17,
 written by the sign-off command's ``--record`` option (A0's are r15's).

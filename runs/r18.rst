@@ -110,3 +110,15 @@ gated branches (the latest, and the ones that set the insertion) need about
 0.3 ns less than in the first trial to leave room for the anchors (an
 estimate from the stage delays above, not measured). None of this was built. The specification's clock section and ``signoff/pending``
 cite these figures; A0 keeps the builder's tree.
+
+Afterwards
+==========
+
+A fourth way, written after this record, was built and run as r19 and r20:
+the first trial's trunk with gates, taps and region buffers kept at their
+strongest sizes, and a balance of five rounds in the ECO stage, each routed
+and extracted, that gives delay cells other kinds in place where the row has
+room, and puts one in or takes one out where that is not enough, judging
+each change on the next round's extraction. Both runs met the skew targets
+and missed the insertion target at ss by 2 ps; it was reverted after r20,
+where B1's ECO on its A0 missed setup.
