@@ -489,8 +489,14 @@ within 1.25 mm through the root, one trunk buffer and two leaf levels.
      - 0.028 ns
 
 Insertion is counted from the clock port to each clock pin and skew is the
-spread of arrivals, both on the routed layout with sign-off's extraction
-(``make check-clock``). ``core_clk`` misses both targets in A0. The builder
+spread of arrivals, both on the routed layout (``make check-clock``). The
+check extracts the layout with the router's own extraction, which is not
+sign-off's: on a routed layout of the trunk (r19) it read the clock gates' region nets up to
+0.28 ns earlier at ss than sign-off's extraction (0.13 ns on average over
+138 branches), so its figures up to r18 lean early by that much; r19 and r20
+ran the check on sign-off's extraction, a change reverted with their tree.
+This is listed as a weakness of the check. ``core_clk`` misses both targets
+in A0. The builder
 reaches the equalizer's registers through sixteen buffer levels, and its
 gated subtrees are balanced against the free ones only coarsely. A trunk of
 placed buffers along the channels, with the builder's trees below its taps and

@@ -43,6 +43,13 @@ buffer whose routed wire, 0.39 pF, took a detour between the turn buffer and
 the packet FIFO), the second back at +0.054 ns with three slew misses, the
 third on trial again, the fourth with none left and +0.071 ns.
 
+Why the clock check changed its extraction: on a routed trunk layout of the
+working copy that led to this commit (the same tree and balance, the repair
+rounds of the previous rule), the 138 branch middles read at ss with the
+router's own extraction came 0.016 to 0.282 ns (0.134 ns on average)
+earlier than with sign-off's extraction of the same database; the most, on
+the framer's header gate's region nets.
+
 The clock check on the final database (``make check-clock``, sign-off's
 extraction):
 
