@@ -92,12 +92,13 @@ check-bench-pace-fails:
 	  echo "$$name:"; grep "^ERROR.*readback pace.*$$check" $$work/sim.log | head -n 2; \
 	done
 
-# Sign-off: A0's layout from the RTL to GDS and B1's ECO on it, the project's own checks of both, then
+# Sign-off: A0's layout from the RTL to GDS and B1's ECO on it, the project's own checks of both (A0's
+# clock check among them, with its failing case), then
 # one whole run of the sign-off command for each revision (about half an hour each), outside CI. B1's
 # run goes ahead when A0's fails, and the target fails when either run does.
 .PHONY: signoff
-signoff: gds check-floorplan check-layout port-clocks check-equivalence check-scan check-xprop \
-    b1 check-xor spare-map check-equivalence-b1 signoff-early-b1
+signoff: gds check-floorplan check-layout port-clocks check-clock check-clock-fails check-equivalence \
+    check-scan check-xprop b1 check-xor spare-map check-equivalence-b1 signoff-early-b1
 	status=0; \
 	signoff run signoff/htp_core.toml -j 6 --record || status=1; \
 	$(SIGNOFF_B1) -j 6 --record || status=1; \

@@ -47,9 +47,16 @@ if {$parasitics eq "placement"} {
   estimate_parasitics -global_routing
   set spef "global routes"
 } elseif {$spef_in eq ""} {
+  # Sign-off's extraction of the written layout (flow/extraction.tcl), whose
+  # cut resistances the router's own extraction lacks: on run r18's layout
+  # that one read the clock gates' region nets up to 0.28 ns early at ss
+  source flow/extraction.tcl
+  set stem $out_dir/clock_check_$corner
+  write_def $stem.def
+  extract_def $stem.def $stem $out_dir/clock_check_extraction_$corner.log
   set spef $out_dir/clock_check_$corner.spef
-  extract_parasitics -ext_model_file [expr {$corner eq "slow" ? $rc_rules_max : $rc_rules_min}]
-  write_spef $spef
+  file rename -force $stem.[expr {$corner eq "slow" ? "max" : "min"}].spef $spef
+  file delete $stem.[expr {$corner eq "slow" ? "min" : "max"}].spef $stem.def
 } else {
   set spef $spef_in
 }

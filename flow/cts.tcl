@@ -43,10 +43,20 @@ foreach inst [$block getInsts] {
 puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off for the tree"
 
 # Clock trees
-# The tree's nets get no non-default rule, which on sky130hd has stopped timing
-# repair after the tree and global routing during repair.
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+# core_clk gets a trunk of placed buffers, and the builder grows a tree below
+# each of its taps, clock gates and region buffers; link_clk gets the
+# builder's own tree.  The gated nets must be named, or they get no tree.
+# Clusters up to 250 um across keep the tree of a region buffer to one or two
+# levels.  The tree's nets get no non-default rule, which on sky130hd has
+# stopped timing repair after the tree and global routing during repair.
+source flow/clock_trunk.tcl
+set tree_nets [list [[[$block findBTerm link_clk] getNet] getName]]
+foreach net [concat $tap_nets $gate_nets] {
+  lappend tree_nets [$net getName]
+}
+set tree_cluster_diameter 250.0
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $cts_buffers -root_buf $cts_root_buffer \
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $tree_cluster_diameter \
   -max_skew $cts_max_skew -apply_ndr none
 
 # SRAM clock pins onto the nearest leaf net of their own clock's tree
@@ -112,6 +122,20 @@ release_case_ports
 estimate_parasitics -placement
 repair_design
 
+# Branches of the core_clk trunk balanced by delay cells on estimates, the
+# SRAMs included; the builder balances each branch's own tree alone, and the
+# ECO stage balances the branches again on the routed extraction.
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+balance_branches 12
+
+# The balanced tree is kept from resizing by later repair, whose new sizes
+# would undo the balance.
+foreach inst [core_clock_cells] {
+  $inst setDoNotTouch 1
+}
+
 # Constraints again, now that the tree is built
 # Port budgets follow the mean arrival at the registers from here on.
 set ::clock_tree_built 1
@@ -129,6 +153,19 @@ repair_timing -hold -hold_margin $cts_hold_margin
 # Legalization
 set_placement_padding -masters $spare_tie -left 1 -right 1
 detailed_placement
+
+# Branches balanced again after repair and legalization, which moved the
+# latest branch by 0.06 to 0.16 ns
+foreach inst [core_clock_cells] {
+  $inst setDoNotTouch 0
+}
+balance_branches 4
+set clock_cells [core_clock_cells]
+foreach inst $clock_cells {
+  $inst setDoNotTouch 1
+}
+puts "cts: [llength $clock_cells] cells in the core_clk tree"
+
 optimize_mirroring
 global_connect
 check_placement -verbose

@@ -110,18 +110,11 @@ set markers [drc_markers $drc_report]
 set antennas [check_antennas -report_file $flow_dir/reports/eco_antenna.rpt]
 set slack [worst_scene_slack]
 
-# Repair rounds
-# Each round repairs on the parasitics of the last kept database, so a second
-# round mends the wires that the first one's new buffers got once routed.  A
-# round that is not kept ends the stage on the database before it.
-file copy -force $flow_dir/reports/eco_slack_before.txt $flow_dir/reports/eco_slack_after.txt
-set kept_rounds 0
-set changed_cells 0
-set rerouted 0
-for {set round 1} {$round <= $eco_rounds && ($violations > 0 || $slack < 0.0)} {incr round} {
-  # Cells and net pins before the repair
-  # Fill comes out first so that new and resized cells find room.
-  # remove_fillers keeps the decaps that fill placed, which are no spacers.
+# Cells and net pins before a round's edits
+# Fill comes out first so that new and resized cells find room.
+# remove_fillers keeps the decaps that fill placed, which are no spacers.
+proc round_start {} {
+  global cells_before pins_before block
   remove_fillers
   foreach inst [$block getInsts] {
     if {[string match FILLER_* [$inst getName]]} {
@@ -138,21 +131,17 @@ for {set round 1} {$round <= $eco_rounds && ($violations > 0 || $slack < 0.0)} {
       dict set pins_before [$net getName] [net_pins $net]
     }
   }
-
-  # Repair on the extracted wires
-  # Nets that repair leaves alone keep sign-off's parasitics; new and changed
-  # nets get the estimates of their incremental global routes, and the margins
-  # cover the difference to their extraction once routed.  Setup and hold are
-  # mended in the same session, since new buffers on long nets can slow a path
-  # that met its clock.
   global_route -start_incremental
-  release_case_ports
-  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-  hold_case_ports
-  repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $route_hold_margin
+}
 
-  # Legalization of new and resized cells only
+# The rest of a round after its edits: legalization of new and resized cells
+# only, new wires for the nets whose pins changed or moved, antenna repair,
+# fill and detailed route, then the round's database written and extracted.
+# Returns the cells changed, the nets rerouted, the router's markers and the
+# antennas left.
+proc round_finish {label} {
+  global cells_before pins_before block spare_tie fill_cells route_iterations flow_dir
+  global diode_cell antenna_ratio_margin
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -178,7 +167,7 @@ for {set round 1} {$round <= $eco_rounds && ($violations > 0 || $slack < 0.0)} {
 
   # Wires of the nets whose pins changed or moved
   # Their old wires no longer reach the pins; the router lays them again.
-  set round_changed 0
+  set changed 0
   set touched [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -186,7 +175,7 @@ for {set round 1} {$round <= $eco_rounds && ($violations > 0 || $slack < 0.0)} {
         [list [[$inst getMaster] getName] [$inst getLocation]]} {
       continue
     }
-    incr round_changed
+    incr changed
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -203,15 +192,15 @@ for {set round 1} {$round <= $eco_rounds && ($violations > 0 || $slack < 0.0)} {
       dict set touched $name 1
     }
   }
-  set round_rerouted 0
+  set rerouted 0
   foreach name [dict keys $touched] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      incr round_rerouted
+      incr rerouted
     }
   }
-  puts "eco: round $round, $round_changed cells changed, [dict size $touched] nets touched"
+  puts "eco: $label, $changed cells changed, [dict size $touched] nets touched"
   global_route -end_incremental -allow_congestion
 
   # Antennas of the new routes, then fill and detailed route
@@ -228,22 +217,153 @@ for {set round 1} {$round <= $eco_rounds && ($violations > 0 || $slack < 0.0)} {
     set round_antennas [diode_round $round_drc $round_antenna_report]
   }
 
-  # Judgement of the round
-  # Extraction drops the router's patches, so the round's database is written
-  # first.  The round is kept if the router and antennas are clean, neither the
-  # limit violations nor the negative slack grow, and one of them shrinks.
+  # Extraction drops the router's patches, so the round's database is written first.
   write_db $flow_dir/5_eco_round.odb
   write_def $flow_dir/5_eco_round.def
   read_extraction $flow_dir/5_eco_round.def $flow_dir/5_eco_round
+  return [list $changed $rerouted [drc_markers $round_drc] $round_antennas]
+}
+
+# The round's database becomes the stage's result
+proc round_keep {} {
+  global flow_dir drc_report
+  set drc_report $flow_dir/reports/eco_drc.rpt
+  file copy -force $flow_dir/reports/eco_drc_round.rpt $drc_report
+  file copy -force $flow_dir/reports/eco_antenna_round.rpt $flow_dir/reports/eco_antenna.rpt
+  file copy -force $flow_dir/reports/eco_slack_round.txt $flow_dir/reports/eco_slack_after.txt
+  release_case_ports
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/eco_after.rpt
+  hold_case_ports
+  file rename -force $flow_dir/5_eco_round.odb $flow_dir/5_eco.odb
+  file rename -force $flow_dir/5_eco_round.def $flow_dir/5_eco.def
+}
+
+file copy -force $flow_dir/reports/eco_slack_before.txt $flow_dir/reports/eco_slack_after.txt
+set kept_rounds 0
+set changed_cells 0
+set rerouted 0
+
+# Balance of the core_clk trunk's branches on the extraction
+# A tree with a designed trunk gets one round of delay cells fitted on the
+# routed wires (flow/clock_balance.tcl); the stock tree has no branches and
+# skips it.  The round must leave the router and antennas clean, and is kept
+# whatever it does to slack, which the repair rounds mend.
+source flow/clock_targets.tcl
+source flow/clock_balance.tcl
+set balance_lines {}
+proc balance_extracted {label} {
+  global flow_dir balance_lines summary_lines
+  set extracted [balance_measure [balance_branches_of_tree]]
+  balance_write_branches $flow_dir/reports/clock_branches_$label.txt $extracted
+  lappend balance_lines "$label extracted: [balance_spread $extracted]"
+  puts "clock balance: $label extracted: [balance_spread $extracted]"
+}
+proc balance_round {label lines} {
+  global balance_lines summary_lines changed_cells rerouted violations markers antennas slack flow_dir
+  foreach line $lines {
+    puts "clock balance: $line"
+    lappend balance_lines $line
+  }
+  lassign [round_finish "clock balance $label"] round_changed round_rerouted round_markers round_antennas
+  balance_extracted $label
+  lassign [limit_line "clock balance $label"] line round_violations
+  write_slack $flow_dir/reports/eco_slack_round.txt
+  set round_slack [worst_scene_slack]
+  lappend summary_lines [format "%s  router %d  antennas %d  worst_slack %.3f" $line $round_markers $round_antennas $round_slack]
+  if {$round_markers > 0 || $round_antennas > 0} {
+    error "eco: clock balance round $label left $round_markers router markers and $round_antennas antennas"
+  }
+  incr changed_cells $round_changed
+  incr rerouted $round_rerouted
+  set violations $round_violations
+  set markers $round_markers
+  set antennas $round_antennas
+  set slack $round_slack
+  round_keep
+}
+if {[llength [balance_branches_of_tree]]} {
+  balance_extracted before
+  for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
+    round_start
+    balance_round p$pass [balance_round_extracted p$pass]
+  }
+}
+
+# The best database so far, by the repair rounds' rule: fewer limit
+# violations and no more negative slack than the best, or less negative slack
+proc round_beats_best {} {
+  global violations slack best
+  lassign $best best_violations best_slack
+  return [expr {$violations <= $best_violations && min($slack, 0.0) >= min($best_slack, 0.0)}]
+}
+set best_files {5_eco.odb 5_eco.def reports/eco_drc.rpt reports/eco_antenna.rpt reports/eco_slack_after.txt reports/eco_after.rpt}
+proc round_save_best {} {
+  global flow_dir best best_files violations slack markers antennas kept_rounds changed_cells rerouted drc_report
+  foreach file $best_files {
+    if {[file exists $flow_dir/$file]} {
+      file copy -force $flow_dir/$file $flow_dir/$file.best
+    }
+  }
+  set best [list $violations $slack $markers $antennas $kept_rounds $changed_cells $rerouted $drc_report]
+}
+proc round_restore_best {} {
+  global flow_dir best best_files violations slack markers antennas kept_rounds changed_cells rerouted drc_report
+  global summary_lines
+  lassign $best best_violations best_slack
+  if {$best_violations != $violations || $best_slack != $slack} {
+    foreach file $best_files {
+      if {[file exists $flow_dir/$file.best]} {
+        file rename -force $flow_dir/$file.best $flow_dir/$file
+      }
+    }
+    lassign $best violations slack markers antennas kept_rounds changed_cells rerouted drc_report
+    lappend summary_lines "rounds on trial not kept: the stage ends on the database after round $kept_rounds"
+  }
+  foreach file $best_files {
+    file delete $flow_dir/$file.best
+  }
+}
+round_save_best
+
+# Repair rounds
+# Each round repairs on the parasitics of the last kept database, so a second
+# round mends the wires that the first one's new buffers got once routed.  A
+# round that is not kept ends the stage on the database before it.
+for {set round 1} {$round <= $eco_rounds && ($violations > 0 || $slack < 0.0)} {incr round} {
+  round_start
+
+  # Repair on the extracted wires
+  # Nets that repair leaves alone keep sign-off's parasitics; new and changed
+  # nets get the estimates of their incremental global routes, and the margins
+  # cover the difference to their extraction once routed.  Setup and hold are
+  # mended in the same session, since new buffers on long nets can slow a path
+  # that met its clock.
+  release_case_ports
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  hold_case_ports
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $route_hold_margin
+
+  lassign [round_finish "round $round"] round_changed round_rerouted round_markers round_antennas
+
+  # Judgement of the round
+  # The round is kept if the router and antennas are clean, neither the
+  # limit violations nor the negative slack grow, and one of them shrinks.
   lassign [limit_line "round $round"] line round_violations
   write_slack $flow_dir/reports/eco_slack_round.txt
-  set round_markers [drc_markers $round_drc]
   set round_slack [worst_scene_slack]
   lappend summary_lines [format "%s  router %d  antennas %d  worst_slack %.3f" $line $round_markers $round_antennas $round_slack]
   set clean [expr {$round_markers == 0 && $round_antennas == 0}]
   set no_worse [expr {$round_violations <= $violations && min($round_slack, 0.0) >= min($slack, 0.0)}]
   set better [expr {$round_violations < $violations || min($round_slack, 0.0) > min($slack, 0.0)}]
-  if {$clean && $no_worse && $better} {
+  # A round that leaves no more limit violations but loses slack, most often
+  # on a repair buffer whose routed wire took a detour (r19: a buf_2 at
+  # 0.39 pF on the turn buffer's way to the packet FIFO), or that only trades
+  # one miss for another, is kept on trial while rounds remain, since the
+  # next round repairs on those wires' extraction; the stage ends on the best
+  # database that the rule above accepted.
+  set trial [expr {$round_violations <= $violations && $round < $eco_rounds}]
+  if {$clean && (($no_worse && $better) || $trial)} {
     incr kept_rounds
     incr changed_cells $round_changed
     incr rerouted $round_rerouted
@@ -251,22 +371,21 @@ for {set round 1} {$round <= $eco_rounds && ($violations > 0 || $slack < 0.0)} {
     set markers $round_markers
     set antennas $round_antennas
     set slack $round_slack
-    set drc_report $flow_dir/reports/eco_drc.rpt
-    file copy -force $round_drc $drc_report
-    file copy -force $round_antenna_report $flow_dir/reports/eco_antenna.rpt
-    file copy -force $flow_dir/reports/eco_slack_round.txt $flow_dir/reports/eco_slack_after.txt
-    release_case_ports
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/eco_after.rpt
-    hold_case_ports
-    file rename -force $flow_dir/5_eco_round.odb $flow_dir/5_eco.odb
-    file rename -force $flow_dir/5_eco_round.def $flow_dir/5_eco.def
+    round_keep
+    if {$no_worse && $better || [round_beats_best]} {
+      round_save_best
+    }
   } else {
     break
   }
 }
+round_restore_best
 
 # Result, of the database that was kept
 set summary [open $flow_dir/reports/eco_summary.txt w]
+foreach line $balance_lines {
+  puts $summary "clock_balance $line"
+}
 puts $summary "kept_rounds $kept_rounds"
 puts $summary "cells_changed $changed_cells"
 puts $summary "nets_rerouted $rerouted"

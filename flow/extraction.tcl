@@ -36,3 +36,18 @@ proc read_extraction {def stem} {
     read_spef -corner $scene $stem.[expr {$corner eq "slow" ? "max" : "min"}].spef
   }
 }
+
+# Sign-off's extraction of a written DEF into stem.max.spef and stem.min.spef,
+# for a session that reads one corner's file itself (the clock check)
+proc extract_def {def stem log} {
+  global extraction eco_extractor threads tech_lef cell_lef sram_lef rc_rules_max rc_rules_min eco_cut_resistance
+  file delete $stem.max.spef $stem.min.spef
+  set script [string map [list @tech_lef@ $tech_lef @cell_lef@ $cell_lef @sram_lef@ $sram_lef @def@ $def \
+    @cuts@ $eco_cut_resistance @rules_max@ $rc_rules_max @rules_min@ $rc_rules_min @stem@ $stem] $extraction]
+  exec {*}$eco_extractor -no_splash -threads $threads << $script >> $log 2>@1
+  foreach file [list $stem.max.spef $stem.min.spef] {
+    if {![file exists $file]} {
+      error "extraction of $def wrote no $file"
+    }
+  }
+}

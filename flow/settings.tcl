@@ -387,7 +387,9 @@ set eco_cap_margin 5
 
 # A round can leave a few misses on the buffers that it added itself, whose
 # routed wires differ from repair's estimate; the next round repairs those.
-set eco_rounds 3
+# Behind the designed clock tree a first round lost 0.5 ns of setup on one
+# such buffer and three rounds left three slew misses (r19), hence five.
+set eco_rounds 5
 
 # Fill, largest first
 set fill_cells {

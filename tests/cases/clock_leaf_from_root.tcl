@@ -75,6 +75,8 @@ foreach net [list $old_net $top] {
     odb::dbWire_destroy [$net getWire]
   }
 }
+# The tree stage keeps its cells dont_touch
+[$buffer_input getInst] setDoNotTouch 0
 $buffer_input disconnect
 $buffer_input connect $top
 puts "[[$buffer_input getInst] getName] at level $deepest_level moved from [$old_net getName] to [$top getName]"
