@@ -26,14 +26,23 @@ set balance_pad_cells {
 set clock_balance_passes 5
 
 # The targets stay this far below the insertion limit of the clock check
-# (flow/clock_targets.tcl): half a branch's spread and the next routing's
-# change
-set balance_insertion_margin 0.08
+# (flow/clock_targets.tcl): the slow aim that a branch may miss by (0.06),
+# half a branch's spread (0.01), the final stage's change (0.014 in run r20)
+# and 0.016 in hand.  At 0.08, a branch within its aim came out 2 ps over
+# the limit (r20).
+set balance_insertion_margin 0.10
 
 # A late branch's own cell, region driver or clock gate may grow by this much
 # beyond the room beside it, in database units (none: cells that grew into
 # their neighbours were moved by legalization and came out later, r18)
 set balance_shift 0
+
+# No branch's latest pin may come later than this below the insertion limit
+# at the slow corner, whatever the aim allows: the final stage and sign-off's
+# extraction read the latest pin 14 ps after the last round did, and a
+# branch within the aim of the capped target came out 2 ps over the limit
+# (run r20)
+set balance_late_margin 0.05
 
 # Kinds tried in place on a branch that misses, each round
 set balance_trials 6
@@ -365,18 +374,33 @@ proc balance_write_branches {path measured} {
   close $channel
 }
 
+# Miss of a branch against the targets, in aims: its middle at either corner,
+# and past 1 wherever its latest pin lies beyond the late limit
+proc balance_cost {entry target_slow target_fast aim_slow aim_fast late_limit} {
+  lassign $entry slow fast slow_low slow_high
+  set cost [expr {max(abs($target_slow - $slow) / $aim_slow, abs($target_fast - $fast) / $aim_fast)}]
+  if {$slow_high > $late_limit} {
+    set cost [expr {max($cost, 1.01 + ($slow_high - $late_limit) / $aim_slow)}]
+  }
+  return $cost
+}
+
 # One round of the balance on the extraction of the last routed round.  The
 # targets are the latest branch without delay cells at each corner.  A
-# branch that misses them by more than half its aim first tries other kinds
-# for its delay cells, in place, each trial read in the session, which holds
-# for a change of kind; if it still misses, a branch that comes early gets one
-# more delay cell next to its input or, within one small cell of the target
-# and without cells, a smaller size of its own cell, and one that comes late
+# branch that misses them by more than half its aim, or whose latest pin
+# lies beyond the late limit, first tries other kinds for its delay cells, in
+# place, each trial read in the session, which holds for a change of kind; if
+# it still misses, a branch that comes early gets one more delay cell next to
+# its input or, within one small cell of the target and without cells, a
+# smaller size of its own cell, and one that comes late or beyond the limit
 # loses the delay cell next to its input.  Those changes rewire a net, so the
 # session's reading of them is rough, and the next round, routed and
-# extracted again, judges them.
-proc balance_round_extracted {label} {
-  global balance_pad_cells balance_pad_defaults balance_skew_aim balance_trials
+# extracted again, judges them.  An exact round, the last, makes only the
+# changes of kind, whose reading holds, since no later round judges it: in
+# r20 the last round put in three cells and took out three, and the latest
+# branch came out at 5.488 ns where the round before had left 5.474.
+proc balance_round_extracted {label {exact 0}} {
+  global balance_pad_cells balance_pad_defaults balance_skew_aim balance_trials balance_late_margin
   set block [ord::get_db_block]
   set aim_slow [dict get $balance_skew_aim slow]
   set aim_fast [dict get $balance_skew_aim fast]
@@ -408,6 +432,7 @@ proc balance_round_extracted {label} {
   # No later than the insertion limit allows, with the margin in hand; the
   # fast target moves with the slow one by the tree's ratio of corners
   set cap [expr {[dict get $::clock_insertion_limits core_clk slow] - $::balance_insertion_margin}]
+  set late_limit [expr {[dict get $::clock_insertion_limits core_clk slow] - $balance_late_margin}]
   if {$target_slow > $cap} {
     set target_fast [expr {$target_fast - ($target_slow - $cap) * $target_fast / $target_slow}]
     set target_slow $cap
@@ -425,8 +450,8 @@ proc balance_round_extracted {label} {
   set sized 0
   set left 0
   dict for {name entry} $now {
-    lassign $entry slow fast
-    set cost [expr {max(abs($target_slow - $slow) / $aim_slow, abs($target_fast - $fast) / $aim_fast)}]
+    lassign $entry slow fast slow_low slow_high
+    set cost [balance_cost $entry $target_slow $target_fast $aim_slow $aim_fast $late_limit]
     if {$cost <= 0.5} {
       continue
     }
@@ -469,8 +494,11 @@ proc balance_round_extracted {label} {
         if {$cells eq $kinds} {
           continue
         }
-        lappend scored [list [expr {max(abs($target_slow - $slow - $option_slow + $current_slow) / $aim_slow, \
-          abs($target_fast - $fast - $option_fast + $current_fast) / $aim_fast)}] $cells]
+        set shift_slow [expr {$option_slow - $current_slow}]
+        set shift_fast [expr {$option_fast - $current_fast}]
+        lappend scored [list [balance_cost [list [expr {$slow + $shift_slow}] [expr {$fast + $shift_fast}] \
+          [expr {$slow_low + $shift_slow}] [expr {$slow_high + $shift_slow}]] \
+          $target_slow $target_fast $aim_slow $aim_fast $late_limit] $cells]
       }
       set best $kinds
       set best_cost $cost
@@ -481,7 +509,7 @@ proc balance_round_extracted {label} {
           $pad swapMaster [[ord::get_db] findMaster $cell]
         }
         set result [dict get [balance_measure [list $inst]] $name]
-        set trial_cost [expr {max(abs($target_slow - [lindex $result 0]) / $aim_slow, abs($target_fast - [lindex $result 1]) / $aim_fast)}]
+        set trial_cost [balance_cost $result $target_slow $target_fast $aim_slow $aim_fast $late_limit]
         if {$trial_cost < $best_cost} {
           set best $cells
           set best_cost $trial_cost
@@ -495,13 +523,16 @@ proc balance_round_extracted {label} {
         incr swapped
       }
       set cost $best_cost
-      lassign $best_entry slow fast
+      lassign $best_entry slow fast slow_low slow_high
       if {$cost <= 1.0} {
         continue
       }
     }
     set need [expr {$target_slow - $slow}]
-    if {$need > 0.14} {
+    set beyond [expr {$slow_high > $late_limit}]
+    if {$exact} {
+      incr left
+    } elseif {$need > 0.14 && !$beyond} {
       # One more delay cell next to the input, of the kind nearest the need
       set kind ""
       foreach cell [dict keys $delays] {
@@ -513,7 +544,7 @@ proc balance_round_extracted {label} {
       }
       balance_insert_chain $inst [list $kind] [incr ::balance_serial]
       incr added
-    } elseif {$need > $aim_slow / 2 && ![llength $chain]} {
+    } elseif {$need > $aim_slow / 2 && ![llength $chain] && !$beyond} {
       # A size down of the branch's own cell
       set master [[$inst getMaster] getName]
       set sizes [expr {[string match *lclkp* $master] ? {_4 _2 _1} : {_16 _8 _4 _2}}]
@@ -524,7 +555,7 @@ proc balance_round_extracted {label} {
       } else {
         incr left
       }
-    } elseif {$need < -$aim_slow / 2 && ![llength $chain]} {
+    } elseif {($need < -$aim_slow / 2 || $beyond) && ![llength $chain]} {
       # A late branch without delay cells: a size up of its own cell, or else
       # of the region driver or clock gate ahead of it, the first of them
       # that the row has room for
@@ -562,7 +593,7 @@ proc balance_round_extracted {label} {
       if {!$done} {
         incr left
       }
-    } elseif {$need < -$aim_slow / 2 && [llength $chain]} {
+    } elseif {($need < -$aim_slow / 2 || $beyond) && [llength $chain]} {
       # The delay cell next to the input comes out
       set last [lindex $chain end]
       set upstream [[balance_input $last] getNet]

@@ -285,7 +285,7 @@ if {[llength [balance_branches_of_tree]]} {
   balance_extracted before
   for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
     round_start
-    balance_round p$pass [balance_round_extracted p$pass]
+    balance_round p$pass [balance_round_extracted p$pass [expr {$pass == $clock_balance_passes}]]
   }
 }
 
