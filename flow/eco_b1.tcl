@@ -1685,7 +1685,7 @@ foreach master $spare_masters {
 proc choose_spares {} {
   global net_kind drivers readers moved_loads anchors neighbours chosen used waiting
   global net_points net_members net_weight instance_by_name cone instance_nets first_length chosen_length pass
-  global delta_ports delta_wires delta_instances spares spare_masters spare_flop block dbu
+  global delta_ports delta_wires delta_instances delta_roles spares spare_masters spare_flop block dbu fixed
   # Delta nets: input ports are A0 nets, outputs and wires are new
   set net_kind [dict create]
   dict for {name port} $delta_ports {
@@ -1862,17 +1862,165 @@ proc choose_spares {} {
     }
   }
 
-  # Choice of spares
-  # Instances with the most fixed points go first, each to the unused spare of its
-  # master nearest to the mean of its points and of the spares already chosen for
-  # its neighbours.
+  # New registers, output drivers and the gates between them first
+  # Each new register takes the unused spare flop nearest to the mean of the
+  # A0 drivers that its next-state gates read; each cell that drives A0 loads
+  # the unused spare of its kind nearest to the mean of those loads; and each
+  # gate on a path from a new register to such a cell the unused spare
+  # nearest to the mean of the two.  The next-state logic is the deep part of
+  # a change (seven levels of spare gates for the framing-error flag) and
+  # must reach the register within the cycle; the loads keep their A0 paths,
+  # which then end as short as in A0; and a register's output reaches its
+  # loads without a round trip.  Left to the length measure below, the
+  # framing-error register went to a channel group beside the status read
+  # logic, 1,000 um from its set logic, and B1 missed setup by 0.808 ns at
+  # ss; with the register beside the framer alone, its output ran 1,140 um
+  # north to the status read gates and their output 790 um back south to the
+  # loads beside it, 0.163 ns short (run r20's A0).  The moves by slack at
+  # the end may move these cells again.
   set chosen [dict create]
   set used [dict create]
+  set fixed [dict create]
+  set pulls {}
+  foreach instance $delta_instances {
+    lassign $instance name master pins
+    set role [dict get $delta_roles $name]
+    if {![string match register:* $role]} {
+      continue
+    }
+    set points {}
+    foreach other $delta_instances {
+      set other_name [lindex $other 0]
+      if {[dict get $delta_roles $other_name] eq "next:[string range $role 9 end]" && [dict exists $anchors $other_name]} {
+        lappend points {*}[dict get $anchors $other_name]
+      }
+    }
+    lappend pulls [list $name $master $points "its next state's A0 drivers"]
+  }
+  set instance_by_name_all [dict create]
+  foreach instance $delta_instances {
+    dict set instance_by_name_all [lindex $instance 0] $instance
+  }
+  set load_points [dict create]
+  dict for {key entry} $moved_loads {
+    lassign $entry iterm output
+    dict lappend load_points [lindex [dict get $drivers $output] 0] [center [$iterm getInst]]
+  }
+  foreach instance $delta_instances {
+    lassign $instance name master pins
+    if {[dict exists $load_points $name] && ![string match register:* [dict get $delta_roles $name]]} {
+      lappend pulls [list $name $master [dict get $load_points $name] "the A0 loads it drives"]
+    }
+  }
+  # Gates on a path from a new register to an output driver follow them both
+  set output_of [dict create]
+  dict for {net driver} $drivers {
+    dict set output_of [lindex $driver 0] $net
+  }
+  set between [dict create]
+  foreach pull $pulls {
+    lassign $pull register
+    if {![string match register:* [dict get $delta_roles $register]]} {
+      continue
+    }
+    set front [list [dict get $output_of $register]]
+    set ahead [dict create]
+    while {[llength $front]} {
+      set net [lindex $front 0]
+      set front [lrange $front 1 end]
+      foreach reader [expr {[dict exists $readers $net] ? [dict get $readers $net] : {}}] {
+        set gate [lindex $reader 0]
+        if {[dict exists $ahead $gate] || [string match register:* [dict get $delta_roles $gate]]} {
+          continue
+        }
+        dict set ahead $gate 1
+        if {[dict exists $output_of $gate]} {
+          lappend front [dict get $output_of $gate]
+        }
+      }
+    }
+    dict for {gate flag} $ahead {
+      if {![dict exists $load_points $gate]} {
+        dict lappend between $gate $register
+      }
+    }
+  }
+  set later_pulls {}
+  dict for {gate registers} $between {
+    # Output drivers that the gate reaches
+    set reached {}
+    set front [list [dict get $output_of $gate]]
+    set seen [dict create]
+    while {[llength $front]} {
+      set net [lindex $front 0]
+      set front [lrange $front 1 end]
+      foreach reader [expr {[dict exists $readers $net] ? [dict get $readers $net] : {}}] {
+        set next [lindex $reader 0]
+        if {[dict exists $seen $next] || [string match register:* [dict get $delta_roles $next]]} {
+          continue
+        }
+        dict set seen $next 1
+        if {[dict exists $load_points $next]} {
+          lappend reached $next
+        } elseif {[dict exists $output_of $next]} {
+          lappend front [dict get $output_of $next]
+        }
+      }
+    }
+    if {[llength $reached]} {
+      lappend later_pulls [list $gate [lindex [dict get $instance_by_name_all $gate] 1] [concat $registers $reached] \
+        "the new register and the output driver it lies between"]
+    }
+  }
+  foreach pull [concat $pulls $later_pulls] {
+    lassign $pull name master points what
+    if {$pull in $later_pulls} {
+      # Points of this kind name instances placed just before
+      set points [lmap member $points {lrange [dict get $chosen $member] 2 3}]
+    }
+    if {![llength $points]} {
+      continue
+    }
+    set x [expr {[tcl::mathop::+ 0.0 {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ 0.0 {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    set best ""
+    set best_distance inf
+    foreach spare [expr {[dict exists $spares $master] ? [dict get $spares $master] : {}}] {
+      lassign $spare inst prefix spare_x spare_y
+      if {[dict exists $used [$inst getName]]} {
+        continue
+      }
+      set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $spare
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "eco_b1: no unused $master is left for $name"
+    }
+    dict set used [[lindex $best 0] getName] $name
+    dict set chosen $name $best
+    dict set fixed $name 1
+    puts [format "eco_b1: %s on %s, %.0f um from the mean of %s (%d)" \
+      $name [[lindex $best 0] getName] [expr {$best_distance / double($dbu)}] $what [llength $points]]
+  }
+
+  # Choice of spares
+  # The other instances, those with the most fixed points first, each to the
+  # unused spare of its master nearest to the mean of its points and of the
+  # spares already chosen for its neighbours.
+  set others {}
+  foreach instance $delta_instances {
+    if {![dict exists $fixed [lindex $instance 0]]} {
+      lappend others $instance
+    }
+  }
   set waiting [lsort -command {apply {{a b} {
     set count_a [expr {[dict exists $::anchors [lindex $a 0]] ? [llength [dict get $::anchors [lindex $a 0]]] : 0}]
     set count_b [expr {[dict exists $::anchors [lindex $b 0]] ? [llength [dict get $::anchors [lindex $b 0]]] : 0}]
     return [expr {$count_b - $count_a}]
-  }}} $delta_instances]
+  }}} $others]
   while {[llength $waiting]} {
     set progress 0
     set later {}
@@ -1925,8 +2073,9 @@ proc choose_spares {} {
   }
 
   # Improvement of the choice
-  # Each instance in turn moves to the unused spare of its master that most
-  # shortens the weighted half-perimeter of its nets, until no move gains.
+  # Each instance but those placed first in turn moves to the unused spare of
+  # its master that most shortens the weighted half-perimeter of its nets,
+  # until no move gains.
   set net_points [dict create]
   set net_members [dict create]
   dict for {name kind} $net_kind {
@@ -2022,6 +2171,9 @@ proc choose_spares {} {
     set gained 0
     foreach instance $delta_instances {
       lassign $instance name master pins
+      if {[dict exists $fixed $name]} {
+        continue
+      }
       set nets [expr {[dict exists $instance_nets $name] ? [dict get $instance_nets $name] : {}}]
       set current [dict get $chosen $name]
       set best $current
@@ -2057,7 +2209,252 @@ proc choose_spares {} {
   set chosen_length [delta_length]
   puts [format "eco_b1: half-perimeter of the delta's nets %.0f um at the nearest spares, %.0f um after %d passes" \
     $first_length $chosen_length $pass]
+  improve_by_slack
 }
+
+# Estimated slack of a choice
+# The lengths above do not see where a change's paths run short of time: on
+# r20's A0, with the kick register placed beside its next-state inputs in
+# the west strip, its output ran 874 um to the write-enable gate and B1
+# missed setup by 0.097 ns; moved by slack, both went beside that gate.
+# Each delta net's late arrival at ss is estimated: an A0 net's from A0's
+# timing on placement estimates at its driver, a new net's as the latest
+# arrival at its driver's inputs, or a spare flop's clock pin, plus the
+# driver's own delay and the wire to the net's farthest member.  On r20's A0,
+# spare cells of size 2 took about 0.5 ns, a spare flop 1.2 ns, and the
+# chains of spare and2 cells that buffer long nets 3.5 ns a mm at ss.  Slack
+# is taken at the new registers' D pins, one period after their clock pin's
+# arrival less setup and uncertainty, and at the A0 loads that move, against
+# their required times in A0.
+set estimate_gate_delay 0.5
+set estimate_flop_delay 1.2
+set estimate_wire_delay 3.5
+set estimate_flop_margin 0.5
+
+proc pin_times {pin} {
+  set arrival -inf
+  set slack inf
+  foreach edge {rise fall} {
+    set value [get_property $pin arrival_max_$edge]
+    if {[string is double -strict $value] && abs($value) < 1e6} {
+      set arrival [expr {max($arrival, $value)}]
+    }
+    set value [get_property $pin slack_max_$edge]
+    if {[string is double -strict $value] && abs($value) < 1e6} {
+      set slack [expr {min($slack, $value)}]
+    }
+  }
+  return [list $arrival $slack]
+}
+
+# A0's times at the delta's inputs and loads, and the order of its gates
+proc slack_setup {} {
+  global net_kind moved_loads delta_instances drivers spare_flop estimate_order input_arrival load_required
+  global clock_period clock_arrivals
+  estimate_parasitics -placement
+  set clock_period [get_property [get_clocks core_clk] period]
+  set clock_arrivals [dict create]
+  set input_arrival [dict create]
+  dict for {name kind} $net_kind {
+    if {$kind ne "a0" || $name eq "core_clk"} {
+      continue
+    }
+    set net [find_net $name]
+    set arrival 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set pin [get_pins -quiet [pin_name $iterm]]
+        if {[llength $pin]} {
+          set arrival [expr {max(0.0, [lindex [pin_times $pin] 0])}]
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set port [get_ports -quiet [$bterm getName]]
+      if {[llength $port]} {
+        set arrival [expr {max(0.0, [lindex [pin_times $port] 0])}]
+      }
+    }
+    dict set input_arrival $name $arrival
+  }
+  set load_required [dict create]
+  dict for {key entry} $moved_loads {
+    lassign $entry iterm output
+    set pin [get_pins -quiet $key]
+    set required inf
+    if {[llength $pin]} {
+      lassign [pin_times $pin] arrival slack
+      if {$arrival > -inf && $slack < inf} {
+        set required [expr {$arrival + $slack}]
+      }
+    }
+    dict lappend load_required $output $required
+  }
+  # Gates in the order of their inputs; spare flops start paths
+  set estimate_order {}
+  set done [dict create]
+  set waiting $delta_instances
+  while {[llength $waiting]} {
+    set later {}
+    foreach instance $waiting {
+      lassign $instance name master pins
+      set ready 1
+      if {$master ne $spare_flop} {
+        dict for {pin connection} $pins {
+          lassign $connection kind value
+          if {$kind ne "net" || ![dict exists $drivers $value]} {
+            continue
+          }
+          lassign [dict get $drivers $value] driver driver_pin
+          if {$driver ne $name && $driver_pin ne "Q" && ![dict exists $done $driver]} {
+            set ready 0
+          }
+        }
+      }
+      if {$ready} {
+        lappend estimate_order $instance
+        dict set done $name 1
+      } else {
+        lappend later $instance
+      }
+    }
+    if {[llength $later] == [llength $waiting]} {
+      error "eco_b1: the delta's gates form a loop without a register"
+    }
+    set waiting $later
+  }
+}
+
+proc spare_clock_arrival {inst} {
+  global clock_arrivals
+  set name [$inst getName]
+  if {![dict exists $clock_arrivals $name]} {
+    set pin [get_pins -quiet $name/CLK]
+    set arrival [expr {[llength $pin] ? [get_property $pin arrival_max_rise] : 0.0}]
+    dict set clock_arrivals $name [expr {[string is double -strict $arrival] && abs($arrival) < 1e6 ? $arrival : 0.0}]
+  }
+  return [dict get $clock_arrivals $name]
+}
+
+# Worst estimated slack of the choice in ::chosen
+proc estimated_slack {} {
+  global estimate_order input_arrival load_required chosen spare_flop clock_period dbu drivers
+  global estimate_gate_delay estimate_flop_delay estimate_wire_delay estimate_flop_margin
+  set per_unit [expr {$estimate_wire_delay / 1000.0 / $dbu}]
+  set arrival [dict create]
+  dict for {name value} $input_arrival {
+    dict set arrival $name [expr {$value + $per_unit * [net_length $name]}]
+  }
+  foreach instance $estimate_order {
+    lassign $instance name master pins
+    if {$master eq $spare_flop} {
+      set net [lindex [dict get $pins Q] 1]
+      dict set arrival $net [expr {[spare_clock_arrival [lindex [dict get $chosen $name] 0]] + $estimate_flop_delay + \
+        $per_unit * [net_length $net]}]
+    }
+  }
+  foreach instance $estimate_order {
+    lassign $instance name master pins
+    if {$master eq $spare_flop} {
+      continue
+    }
+    set latest 0.0
+    set output ""
+    dict for {pin connection} $pins {
+      lassign $connection kind value
+      if {$kind ne "net"} {
+        continue
+      }
+      if {[dict exists $drivers $value] && [lindex [dict get $drivers $value] 0] eq $name} {
+        set output $value
+      } elseif {[dict exists $arrival $value]} {
+        set latest [expr {max($latest, [dict get $arrival $value])}]
+      }
+    }
+    dict set arrival $output [expr {$latest + $estimate_gate_delay + $per_unit * [net_length $output]}]
+  }
+  set worst inf
+  foreach instance $estimate_order {
+    lassign $instance name master pins
+    if {$master eq $spare_flop} {
+      set d [lindex [dict get $pins D] 1]
+      if {[dict exists $arrival $d]} {
+        set required [expr {[spare_clock_arrival [lindex [dict get $chosen $name] 0]] + $clock_period - $estimate_flop_margin}]
+        if {$required - [dict get $arrival $d] < $worst} {
+          set worst [expr {$required - [dict get $arrival $d]}]
+          set ::estimate_worst_end "$name/D"
+        }
+      }
+    }
+  }
+  dict for {output requireds} $load_required {
+    foreach required $requireds {
+      if {$required - [dict get $arrival $output] < $worst} {
+        set worst [expr {$required - [dict get $arrival $output]}]
+        set ::estimate_worst_end "loads of $output"
+      }
+    }
+  }
+  return $worst
+}
+
+# Moves by slack
+# Each instance in turn, those placed first too, moves to the unused spare of
+# its master that raises the worst estimated slack most, by 10 ps at least,
+# until no move gains; between moves of equal slack, the weighted
+# half-perimeter of the instance's nets decides.
+proc improve_by_slack {} {
+  global delta_instances chosen used spares instance_nets net_weight
+  slack_setup
+  set first [estimated_slack]
+  for {set pass 0} {$pass < 10} {incr pass} {
+    set gained 0
+    set now [estimated_slack]
+    foreach instance $delta_instances {
+      lassign $instance name master pins
+      set nets [expr {[dict exists $instance_nets $name] ? [dict get $instance_nets $name] : {}}]
+      set current [dict get $chosen $name]
+      set best $current
+      set best_slack $now
+      set best_length 0
+      foreach net $nets {
+        incr best_length [expr {[dict get $net_weight $net] * [net_length $net]}]
+      }
+      foreach spare [dict get $spares $master] {
+        if {[dict exists $used [[lindex $spare 0] getName]]} {
+          continue
+        }
+        dict set chosen $name $spare
+        set slack [estimated_slack]
+        if {$slack < $best_slack - 0.001 || $slack < $now - 0.001} {
+          continue
+        }
+        set length 0
+        foreach net $nets {
+          incr length [expr {[dict get $net_weight $net] * [net_length $net]}]
+        }
+        if {$slack >= $best_slack + 0.01 || $length < $best_length} {
+          set best $spare
+          set best_slack $slack
+          set best_length $length
+        }
+      }
+      dict set chosen $name $best
+      if {$best ne $current} {
+        dict unset used [[lindex $current 0] getName]
+        dict set used [[lindex $best 0] getName] $name
+        set now [estimated_slack]
+        set gained 1
+      }
+    }
+    if {!$gained} {
+      break
+    }
+  }
+  puts [format "eco_b1: estimated worst slack of the delta's paths %.2f ns at that choice, %.2f ns at %s after %d passes of moves by slack" \
+    $first [estimated_slack] $::estimate_worst_end $pass]
+}
+
 choose_spares
 
 # Inputs that have equal A0 nets take the one whose pins lie nearest to the
