@@ -8,12 +8,12 @@ SIGNOFF_B1 = signoff run signoff/htp_core_b1.toml -D b1_build=$(B1_BUILD) -D a0_
 
 # What CI runs on every landing: the sign-off groups that need only the sources, the layout at full
 # size through detailed routing and GDS, and the project's own checks, each with its failing case.
-# Revision B1 follows: its ECO on A0's final database, its proof against the patched RTL and its
-# early check.
+# Revision B1 follows: its ECO on A0's final database, the check of its routed layout, its proof
+# against the patched RTL and its early check.
 ci: signoff-fast gds picture check-floorplan check-floorplan-fails check-capture-fails signoff-early \
     check-layout check-layout-fails port-clocks port-clocks-fails check-equivalence check-equivalence-fails \
     check-scan check-scan-fails check-xprop check-xprop-fails check-bench-pace check-bench-pace-fails \
-    b1 check-equivalence-b1 signoff-early-b1
+    b1 check-b1-layout check-equivalence-b1 signoff-early-b1
 
 signoff-fast:
 	$(SIGNOFF) --only $(SIGNOFF_FAST)
@@ -98,7 +98,7 @@ check-bench-pace-fails:
 # run goes ahead when A0's fails, and the target fails when either run does.
 .PHONY: signoff
 signoff: gds check-floorplan check-layout port-clocks check-clock check-clock-fails check-equivalence \
-    check-scan check-xprop b1 check-xor spare-map check-equivalence-b1 signoff-early-b1
+    check-scan check-xprop b1 check-b1-layout check-xor spare-map check-equivalence-b1 signoff-early-b1
 	status=0; \
 	signoff run signoff/htp_core.toml -j 6 --record || status=1; \
 	$(SIGNOFF_B1) -j 6 --record || status=1; \

@@ -2661,9 +2661,12 @@ dict for {name net} $db_nets {
 # a net that an A0 cell drives, whose other loads stay as they are.  Loads
 # within buffer_reach of each other share a chain.  The way to them runs past
 # the nearer end of any SRAM in between and is cut into even stretches of at
-# most buffer_reach; behind a spare flop, whose output stage is small, the
-# first stretch is half as long.  A way shorter than one stretch gets one cell
-# at its start, except behind a spare cell where it is shorter than
+# most buffer_reach; where an A0 net is extended, the first stretch is half
+# as long, and behind a spare flop, whose output stage is small, the first
+# cell stands at the flop: with a first stretch of half length (188 um), the
+# kick flop's output drove 103 fF against its 102.5 fF limit at 1.509 ns of
+# slew in B1's sign-off (run r21).  A way shorter than one stretch gets one
+# cell at its start, except behind a spare cell where it is shorter than
 # direct_reach.  A cell goes only where an unused and2 lies within reach of
 # its point, since a chain that wandered between distant groups added 14 ns
 # to one path, and the chains' own nets are not buffered again.
@@ -2854,11 +2857,14 @@ proc buffer_slow_nets {} {
       if {$spare_driven && $tap_distance < $direct_reach * $dbu} {
         continue
       }
-      # Behind a spare flop, and where an A0 net is extended, the first stretch
-      # is half as long as the others: the A0 driver keeps its own loads too
+      # Where an A0 net is extended, the first stretch is half as long as the
+      # others, since the A0 driver keeps its own loads too; behind a spare
+      # flop the first cell stands at the flop
       set offset 0.0
-      if {!$spare_driven || [string match *sdfxtp* [[[$driver getInst] getMaster] getName]]} {
+      if {!$spare_driven} {
         set offset 0.5
+      } elseif {[string match *sdfxtp* [[[$driver getInst] getMaster] getName]]} {
+        set offset 1.0
       }
       set stretches [expr {max(1, int(ceil($tap_distance / $dbu / $buffer_reach + $offset)))}]
       set count [expr {max(1, $stretches - 1)}]
