@@ -366,5 +366,11 @@ review of the same kind, which added the findings R3-2 to R3-12.
        of rows between the halos. A probe in run r16 measured, on r15's
        placement, each row point's distance to the nearest spare cell of each
        type (at the cell's origin): 99.3 to 106.4 um, with and2_2, mux2_2 and
-       or2_2 just past the 106.1 um reach at the die's south-east corner
+       or2_2 just past the 106.1 um reach at the die's south-east corner; the
+       same measure on r21's placement reads 106.4 um (and2_2). A placement
+       of the groups 10.6 um closer together (a group's half diagonal less)
+       brought it to 97.0 um with 186 groups, but the clock balance then
+       ended 22 ps over the insertion target with 1.33 ns of skew, so it was
+       not taken (r21); 32 groups added beside the 177 gave 96.8 um, and the
+       balance ended with 1.24 ns of skew (r22's trial)
      - not covered

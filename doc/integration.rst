@@ -75,10 +75,10 @@ Power
 
 VPWR and VGND are met5 straps that run east-west across the block, with pins
 at both ends on the west and east edges, where the chip's ring should abut.
-The block's static drop on the workload is 0.26% on either rail (4.7 mV,
-A0 in run r15), inside the 1.5% share that the block takes of the 3% limit;
+The block's static drop on the workload is 0.27% on the worse rail (4.8 mV,
+A0 in run r21), inside the 1.5% share that the block takes of the 3% limit;
 the chip's grid up to the ring keeps the other 1.5%. Power on the sustained
-workload is 219.5 mW at the typical corner (A0, r15). The SRAMs' views give
+workload is 218.6 mW at the typical corner (A0, r21). The SRAMs' views give
 only what their Liberty states, so the figure is an estimate. B1's figures
 are in its run record.
 
@@ -89,7 +89,7 @@ Clocks and resets
 block synchronizes everything that crosses. Each clock's tree is built inside
 the block, the same in both revisions. The chip balances its other sinks of
 each clock to the block's insertion delay, counted from the clock pin on
-the routed layout (run r15):
+the routed layout with sign-off's extraction (run r21):
 
 .. list-table::
    :header-rows: 1
@@ -98,15 +98,18 @@ the routed layout (run r15):
      - ss 1.60 V 100 C: insertion, mean
      - ff 1.95 V −40 C: insertion, mean
    * - ``core_clk``
-     - 6.31 to 6.80 ns, 6.52 ns
-     - 2.28 to 2.45 ns, 2.36 ns
+     - 5.23 to 5.47 ns, 5.35 ns
+     - 1.90 to 2.02 ns, 1.96 ns
    * - ``link_clk``
-     - 1.88 to 1.92 ns, 1.90 ns
-     - 0.69 to 0.72 ns, 0.70 ns
+     - 1.75 to 1.81 ns, 1.78 ns
+     - 0.66 to 0.68 ns, 0.67 ns
 
-``core_clk``'s insertion and skew are over the specification's targets (5.5
-ns and 0.30 ns at ss), which is listed as open; the block's own timing
-includes that skew. Input budgets
+Both clocks meet the specification's insertion and skew targets at both
+corners (``core_clk``'s skew is 0.243 ns at ss and 0.115 ns at ff); the
+block's own timing includes that skew. From release 1.2 on, ``core_clk``'s
+tree has a designed trunk, and its mean insertion at ss is 5.35 ns against
+6.52 ns in releases 1.0 and 1.1 (2.36 ns at ff then), which the chip's
+balance of its other ``core_clk`` sinks must follow. Input budgets
 are 5.0 ns on the samples and 4.0 ns on ``rst_n``, ``turn_marker`` and
 ``freeze``, output data is valid 3.5 ns before the next ``link_clk`` edge,
 and every port expects a driver like ``sky130_fd_sc_hd__buf_2`` and a 10 fF

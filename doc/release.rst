@@ -2,6 +2,81 @@
 Helmsdale-HTP core: the releases
 ================================
 
+Release 1.2
+===========
+
+Release 1.2 is the commit tagged ``v1.2``; both revisions were built and
+judged from clean checkouts in runs r21 (380fffc: A0) and r22 (0b768d9:
+A0's stages found unchanged, B1 rebuilt, both sign-off runs again), and the
+commits after 0b768d9 change only documents. Its A0 is new: ``core_clk`` has a designed trunk
+(``flow/clock_trunk.tcl``) in place of the tree builder's own tree, balanced
+on the routed extraction in the ECO stage, and meets the specification's
+insertion and skew targets at both corners, which releases 1.0 and 1.1
+missed. The RTL, floorplan, placement and spare groups are release 1.1's.
+Its B1 is rebuilt on that A0 by an ECO stage that places the new registers,
+the cells that drive A0 loads and the gates between them first and then
+moves spares by an estimate of slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Result of the sign-off command
+     - Open groups
+   * - A0 (``htp_core``)
+     - SIGNOFF OPEN, 28 groups passed (r21 and r22)
+     - goals: die area 5,275,422 um2 against the 5,085,000 um2 goal
+   * - B1 (``htp_core_b1``)
+     - SIGNOFF OPEN, 29 groups passed, ``frozen`` among them (r22)
+     - goals: the same die area
+
+Neither revision is signed off: only SIGNOFF PASS would sign one off.
+Figures of r22 (A0's are r21's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A0
+     - B1
+   * - setup slack at ss 1.60 V 100 C
+     - +0.094 ns
+     - +0.094 ns
+   * - hold slack at ff 1.95 V −40 C
+     - +0.062 ns
+     - +0.062 ns
+   * - ``core_clk`` insertion and skew, ss
+     - 5.226 to 5.469 ns, 0.243 ns (targets 5.5, 0.30)
+     - as A0
+   * - ``core_clk`` insertion and skew, ff
+     - 1.900 to 2.016 ns, 0.115 ns (targets 2.3, 0.15)
+     - as A0
+   * - power on the workload at tt
+     - 218.6 mW
+     - 218.7 mW
+   * - static IR drop
+     - 0.27% (4.8 mV)
+     - 0.27% (4.8 mV)
+   * - spare cells
+     - 2,124 in 177 groups
+     - 37 used (2 flops, 23 gates, 12 buffers)
+   * - B1 against A0, layer XOR through li1
+     - —
+     - every XOR of 35 layers empty
+
+Both routed netlists were proved equal to their RTL. For the chip, the
+change from release 1.1 is ``core_clk``'s insertion: 5.35 ns mean at ss
+(6.52 ns before) and 1.96 ns at ff (2.36 ns before), which its balance of
+other ``core_clk`` sinks must follow; pins, outline, power grid and the
+timing budgets are unchanged, and the hand-off sets of ``make views`` carry
+the new layouts.
+
+Still open: the die-area goal and the utilization target (three
+floorplans, r08 to r10), design-review finding R5-11 (reach by spare cell
+type, 106.4 um against 106.1; a placement for it broke the clock balance,
+r21), mutant 20, the SRAMs' typical-only timing and power views, and the
+equivalence proofs' settings as release 1.0 lists them.
+
 Release 1.1
 ===========
 

@@ -441,12 +441,42 @@ between the root and 2,340 of the registers. ``link_clk`` enters on the east
 edge and clocks the 98 registers of the FIFO's read side and the output port
 in the south-east corner.
 
-In A0 the tree builder lays both trees from clkbuf_16 and clkbuf_8 cells, with
-leaf clusters of at most 30 sinks within 100 um, a skew goal of 0.15 ns, and
-a subtree below each gate. The SRAM clock pins are taken off before the tree
-is built, so that the builder does not give the macros a tree of their own,
-and are then joined to the nearest ungated leaf net of their clock. Before
-routing, the tree's nets get no non-default rule.
+From A0 of release 1.2 on (run r21), ``core_clk`` has a designed trunk
+(``flow/clock_trunk.tcl``): a clkbuf_16 root beside the port in the north
+channel; ribs of clkbuf_16 buffers, at most 1.2 mm apart, along the north
+channel and every row channel; a spine down the first column channel, with a
+buffer at every second row channel, that feeds the row ribs; and clkbuf_16
+taps every 370 um along the ribs and every 250 um along the west strip.
+Registers hang on the nearest tap. A clock gate moves to the middle of its
+registers; one within 40 um of its tap's rib listens on the rib's net (the
+packet FIFO's sixteen entry gates in the south band), the others on a feeder
+buffer beside the tap. A gate whose registers lie in more than one tap region
+keeps synthesis's size and drives a clkbuf_16 beside it, which feeds one
+region buffer in each region; the other gates become ``sdlclkp_4``, and taps
+and region buffers stay clkbuf_16. The tree builder grows a tree below each
+tap, gate and region buffer, from clkbuf_16 and clkbuf_8 cells in clusters
+of at most 30 sinks within 250 um, and gives ``link_clk`` a tree of its own
+the same way. The SRAM clock pins are taken off before the trees are built
+and then joined to the nearest ungated leaf net of their clock, and the
+trees' nets get no non-default rule.
+
+The 138 branches of ``core_clk`` (taps, gates and region buffers) are
+balanced twice with delay cells ahead of them. The tree stage balances them
+on estimates. The ECO stage balances them again in five rounds on the routed
+layout (``flow/clock_balance.tcl``), each round routed and extracted as
+sign-off extracts. A branch misses when its middle arrival lies more than
+0.03 ns from the target at ss or 0.015 ns at ff (early), or when its latest
+pin lies later than 5.45 ns at ss, 0.05 ns inside the insertion target. A
+branch that misses gives its delay cells other kinds in place, each tried
+and read in the session, where the row has room beside the cell; where that
+does not reach, it gets one more delay cell, or loses the one next to its
+input, or a larger size of its own cell or of the region driver or gate
+ahead of it where the row has room, and the next round's extraction judges
+the change. The last round makes only the changes of kind, whose reading
+holds. The target is the latest branch without delay cells, and at most
+5.40 ns at ss, 0.10 ns inside the insertion target: a branch may miss it by
+its aim of 0.06 ns, its pins spread by about 0.02 ns, and the final stage
+moved the latest pin by 14 ps in run r20.
 
 The targets are derived from the distance to the farthest registers. On
 ``core_clk`` these are the packet FIFO's in the south-east corner, 4.1 mm from
@@ -472,7 +502,12 @@ within 1.25 mm through the root, one trunk buffer and two leaf levels.
      - 0.30 ns
      - 2.3 ns
      - 0.15 ns
-   * - ``core_clk`` in A0 (r13)
+   * - ``core_clk`` in A0 (r21)
+     - 5.226 to 5.469 ns
+     - 0.243 ns
+     - 1.900 to 2.016 ns
+     - 0.115 ns
+   * - ``core_clk``, stock tree of releases 1.0 and 1.1 (r13)
      - 6.31 to 6.80 ns
      - 0.486 ns
      - 2.28 to 2.45 ns
@@ -482,50 +517,38 @@ within 1.25 mm through the root, one trunk buffer and two leaf levels.
      - 0.30 ns
      - 1.0 ns
      - 0.15 ns
-   * - ``link_clk`` in A0 (r13)
-     - 1.88 to 1.92 ns
-     - 0.042 ns
-     - 0.69 to 0.72 ns
-     - 0.028 ns
+   * - ``link_clk`` in A0 (r21)
+     - 1.749 to 1.805 ns
+     - 0.057 ns
+     - 0.655 to 0.679 ns
+     - 0.024 ns
 
 Insertion is counted from the clock port to each clock pin and skew is the
-spread of arrivals, both on the routed layout (``make check-clock``). The
-check extracts the layout with the router's own extraction, which is not
-sign-off's: on a routed layout of the trunk (r19) it read the clock gates' region nets up to
+spread of arrivals, both on the routed layout with sign-off's extraction of
+the written DEF (``make check-clock``, which fails above any of these
+targets). Up to r18 the check used the router's own extraction, which on a
+routed layout of the trunk (r19) read the clock gates' region nets up to
 0.28 ns earlier at ss than sign-off's extraction (0.13 ns on average over
-138 branches), so its figures up to r18 lean early by that much; r19 and r20
-ran the check on sign-off's extraction, a change reverted with their tree.
-This is listed as a weakness of the check. ``core_clk`` misses both targets
-in A0. The builder
-reaches the equalizer's registers through sixteen buffer levels, and its
-gated subtrees are balanced against the free ones only coarsely. A trunk of
-placed buffers along the channels, with the builder's trees below its taps and
-delay cells to balance the branches, was tried on r13's floorplan (run r14):
-routed, it gave 5.18 to 5.55 ns and 0.373 ns at ss, so it missed both targets as well,
-and the ECO stage's repair rounds on it were rejected, which left 532 slew and
-capacitance violations on the scan-enable tree. That trial was not taken into
-the flow. ``make clock-levels`` shows where the builder's delay goes (run
-r16): its first eleven levels fan out by 1.0 to 2.2 on average and take 4.7 ns
-of the 6.8 ns at ss, while the wires along the latest way take 0.4 ns. None
-of the builder's own settings for distance, slew, clusters or gate copies
-shortened that top (r16), so a tree that meets the targets needs its top
-levels laid by design. Run r18 rebuilt r14's trunk with the clock gates
-that stand in their tap's channel on the tap's trunk net: routed, it met both
-insertion targets (5.07 to 5.48 ns at ss, 1.82 to 2.02 ns at ff) and missed
-both skew targets (0.408 and 0.205 ns). A balance of its branches with delay
-cells on the routed extraction (r18) held where it changed only the kinds of
-cells on short nets, and failed where it rewired trunk nets or where
-legalization moved new cells far; that trial was not taken into the flow
-either. Runs r19 and r20 took that trunk into the flow, with a balance of
-five rounds in the ECO stage, each routed and extracted as sign-off
-extracts: ``core_clk`` then met both skew targets (0.275 ns at ss, 0.123 ns
-at ff) and the fast corner's insertion (1.92 to 2.04 ns), and missed the slow
-corner's by 2 ps (5.23 to 5.502 ns), on the sign-off extraction that the
-clock check used in those runs. B1's ECO on that A0 missed setup by
-0.808 ns, so the flow went back to the builder's tree after r20. The miss is
-listed in ``signoff/pending``. Because the chip balances
-its other ``core_clk`` sinks to the block's insertion, the integration notes
-give the figures at both corners.
+138 branches), so the figures of r13 to r18 lean early by up to that much.
+In A0 of release 1.2 both clocks meet all eight targets (r21). The balance
+is a weakness of the flow: on two trial placements with more spare groups
+it swung a strip tap between two states a round apart, one delay cell in
+and one out, and ended with 1.24 and 1.33 ns of skew at ss (runs r21 and
+r22), so a change of placement needs the balance checked again.
+
+The stock tree of releases 1.0 and 1.1 missed every ``core_clk`` target
+(r13): the builder reached the equalizer's registers through sixteen buffer
+levels, whose first eleven fanned out by 1.0 to 2.2 on average and took
+4.7 ns of the 6.8 ns at ss, while the wires along the latest way took 0.4 ns,
+and none of its own settings shortened that top (r16). A trunk of placed
+buffers along the channels was tried on r13's floorplan (r14: 5.18 to
+5.55 ns, 0.373 ns at ss); with the clock gates on their taps' trunk nets it
+met both insertion targets but not skew (r18); with the balance rounds on
+the routed extraction it met skew and missed the slow insertion target by
+2 ps (r19, r20), which the late limit and the wider margin above mended.
+``make clock-levels`` reports the tree level by level. Because the chip
+balances its other ``core_clk`` sinks to the block's insertion, the
+integration notes give the figures at both corners.
 
 Floorplan
 =========
@@ -716,8 +739,15 @@ synthesis removed it, and B1 forms the cut again from the window flag and the
 input register.
 
 B1 builds its two flops and 23 gates from the spare groups, whose two flops
-each sit on an ungated ``core_clk`` leaf, and eight more spare and2 cells buffer
-its long new nets (run r17). The kick flop
+each sit on an ungated ``core_clk`` leaf, and twelve more spare and2 cells
+buffer its long new nets, the first behind a spare flop at the flop (run
+r22). The ECO stage places each new register
+beside the A0 nets that its next state reads, each cell that drives A0 loads
+beside those loads and each gate between the two beside both, then moves
+spares wherever an estimate of the change's paths gains slack
+(``flow/eco_b1.tcl``); on r20's A0 the spare choice by wire length alone
+left the framing-error flop 1,000 um from its set logic and B1 0.808 ns
+short at ss. The kick flop
 (``u_orbit.kick_turn``) is loaded from the header's kick bit when the first
 beat of a turn's first window is in the orbit unit's first stage, at the same
 edge as ``orbit_we`` for that beat. One AND gate then blocks ``orbit_we``

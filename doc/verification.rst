@@ -176,11 +176,15 @@ agreed, the proof did not (bit 19 of every other register read back the
 framing error), and the bench's ``config`` run on the routed netlist failed
 as well. The search was removed, and the stage now copies B1's own cells. A new
 register whose next state holds its value is mapped as one multiplexer with
-the register's output on A0, where that takes no more cells (run r17).
+the register's output on A0, where that takes no more cells (run r17). From
+release 1.2 the stage places each new register beside the A0 nets its next
+state reads, each cell that drives A0 loads beside them and the gates
+between beside both, then moves spares by an estimate of slack, and starts
+the chain behind a spare flop at the flop (runs r21 and r22).
 
 B1's gate-level simulation, the DR-10 run with random SRAM contents
 included, ran in the sign-off command's ``gatesim`` group on B1's routed
-netlist and passed (runs r15 and r17).
+netlist and passed (runs r15, r17 and r22).
 
 The project's own checks
 ========================
@@ -212,10 +216,10 @@ The project's own checks
      - utilization by the plan's definition, keep-out, pin sides, macro
        arrangement, spare groups, chains, routing layers
      - a macro turned
-   * - ``make check-layout``
+   * - ``make check-layout``, ``make check-b1-layout``
      - placement, supplies, unrouted nets, unmatched constraints,
-       unconstrained endpoints, router DRC and negative slack, unless listed
-       open
+       unconstrained endpoints, router DRC, limits and negative slack, unless
+       listed open, on A0's and on B1's routed layout
      - a layout with an unplaced macro and unrouted nets
    * - ``make check-equivalence``
      - the routed netlist proved equal to the RTL with scan held off

@@ -233,5 +233,31 @@ of macros, halos and keep-out.
      - as r19; B1 39 spare cells used
      - 47.3%
 
-``runs/signoff.csv`` holds the main figures of both revisions from r17,
-written by the sign-off command's ``--record`` option (A0's are r15's).
+   * - `r21 <r21.rst>`_
+     - 380fffc, release run
+     - the designed trunk with the balance's late limit: A0 SIGNOFF OPEN
+       (goals only), both clocks within their targets at ss and ff; B1
+       SIGNOFF FAIL (electrical: the kick flop's output net, 103 fF); a
+       trial of spare groups by cell type broke the balance
+     - +0.094 / +1.591
+     - 0
+     - +0.062 (ff)
+     - as r19
+     - 0 (router)
+     - 54,019 logic cells, 3,626 clock cells; B1 36 spare cells used
+     - 47.3%
+
+   * - `r22 <r22.rst>`_
+     - 0b768d9, release run (release 1.2)
+     - A0 as r21 (stages not redone); B1 rebuilt with the first buffer at
+       the spare flop: both revisions SIGNOFF OPEN (goals only)
+     - +0.094 / +1.591
+     - 0
+     - +0.062 (ff)
+     - as r19
+     - 0 (router)
+     - as r21; B1 37 spare cells used
+     - 47.3%
+
+``runs/signoff.csv`` holds the main figures of both revisions from r22,
+written by the sign-off command's ``--record`` option.
