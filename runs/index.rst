@@ -259,5 +259,18 @@ of macros, halos and keep-out.
      - as r21; B1 37 spare cells used
      - 47.3%
 
+   * - `r23 <r23.rst>`_
+     - working copies after a7f265a (not landed)
+     - trials: a damped clock balance met every clock target on r21's
+       placement and on one with 32 more spare groups (R5-11); B1's ECO
+       then missed setup (−0.267 to −0.703 ns)
+     - +0.087 / +1.591 (A), +0.145 / +1.728 (B), final stage
+     - 0
+     - +0.073 (A), +0.068 (B), final stage
+     - not recorded
+     - 0 (router)
+     - B: 2,508 spare cells in 209 groups
+     - 47.3% (A), 47.6% (B)
+
 ``runs/signoff.csv`` holds the main figures of both revisions from r22,
 written by the sign-off command's ``--record`` option.
