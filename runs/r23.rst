@@ -58,7 +58,12 @@ buffers and the gates' output 1,081 um back south to the queue registers,
 and without the moves the kick register's output path missed instead. The
 estimate that drives the moves ranked the choices wrongly (−0.77 ns
 estimated where the final stage read −0.703 ns, against −1.28 ns estimated
-for the choice it left). With about two hours left in the session and a
+for the choice it left). A third choice, each new register beside the mean of its next state's A0
+drivers and of the A0 loads of its own gates, held on r21's A0 (B1 setup
++0.093 ns, A0's own) and on trial A's (+0.087 ns), and missed on trial B's:
+−0.549 ns without the moves by slack (the kick register 491 um from its
+write-enable gate, and one A0 buffer input at its 1.5 ns slew limit) and
+−0.160 ns with them. With about two hours left in the session and a
 whole release run and CI needed for any change of A0, the trials stopped
 here: release 1.2 (r21, r22) stands, R5-11 stays open, and the next step is
 a B1 spare choice that holds on a changed A0, then both changes above.
