@@ -372,5 +372,7 @@ review of the same kind, which added the findings R3-2 to R3-12.
        brought it to 97.0 um with 186 groups, but the clock balance then
        ended 22 ps over the insertion target with 1.33 ns of skew, so it was
        not taken (r21); 32 groups added beside the 177 gave 96.8 um, and the
-       balance ended with 1.24 ns of skew (r22's trial)
+       balance ended with 1.24 ns of skew (r22's trial); with a damped
+       balance that placement met every clock target, and B1's ECO then
+       missed setup by 0.160 to 0.703 ns (r23)
      - not covered
