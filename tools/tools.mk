@@ -19,6 +19,8 @@ build/synth/htp_core.v: $(RTL_FILES) $(wildcard rtl/*.vh) tools/synth.tcl constr
 # the real path of its folder under build/eq, with the inputs in inputs/ below it. Scan is held
 # off and the scan outputs, which the RTL ties low, are taken off both designs.
 EQ := build/eq
+# The proof's excerpt in each equivalence folder, by the name that the rest of the project uses
+EQ_REPORT := eqcheck.rpt
 KIT_LIBRARIES = $(PDK_ROOT)/sky130A/libs.ref
 CELL_LIBERTY = $(KIT_LIBRARIES)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 SRAM_LIBERTY = $(KIT_LIBRARIES)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
