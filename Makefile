@@ -193,7 +193,7 @@ clean-flow:
 HANDOFF := build/handoff
 .PHONY: views
 views: $(HANDOFF)/htp_core.lef check-equivalence views-b1
-	cp $(EQ)/eqcheck.rpt $(HANDOFF)/htp_core.equivalence.rpt
+	cp $(EQ)/$(EQ_REPORT) $(HANDOFF)/htp_core.equivalence.rpt
 	ls -l $(HANDOFF) $(HANDOFF_B1)
 
 # Timing model at corner $(2) of the final database in folder $(1), with $(3) threads if given; the

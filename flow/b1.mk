@@ -125,7 +125,7 @@ views-b1: $(HANDOFF_B1)/htp_core.lef check-xor check-equivalence-b1
 	$(PYTHON) scripts/spare_map.py --def $(A0_FLOW)/final.def --scan $(A0_FLOW)/scan_chains.rpt \
 	  --b1 $(B1_SPARE_LOG) $(SPARE_POINTS) --output $(HANDOFF_B1)/htp_core.spare_map.rst
 	cp $(XOR_OUT)/xor_layers.txt $(HANDOFF_B1)/htp_core.xor_layers.txt
-	cp $(EQ_B1)/eqcheck.rpt $(HANDOFF_B1)/htp_core.equivalence.rpt
+	cp $(EQ_B1)/$(EQ_REPORT) $(HANDOFF_B1)/htp_core.equivalence.rpt
 
 $(B1_FLOW)/views_out/htp_core_ss_100C_1v60.lib $(B1_FLOW)/views_out/htp_core.lef: $(B1_FLOW)/6_final.odb flow/views.tcl
 	$(call write_views,$(B1_FLOW),slow,$(B1_THREADS))
