@@ -229,6 +229,7 @@ $(HANDOFF)/htp_core.lef: $(FLOW)/views_out/htp_core.lef $(FLOW)/views_out/htp_co
 
 include checks.mk
 include flow/clock.mk
+include flow/study.mk
 
 # Clock arrival at the port interfaces' registers and at the SRAM clock pins, at both corners
 .PHONY: port-clocks port-clocks-fails
