@@ -192,7 +192,7 @@ clean-flow:
 # build/handoff/b1 (flow/b1.mk)
 HANDOFF := build/handoff
 .PHONY: views
-views: $(HANDOFF)/htp_core.lef check-equivalence views-b1
+views: $(HANDOFF)/htp_core.lef check-equivalence check-handoff-sdc views-b1
 	cp $(EQ)/$(EQ_REPORT) $(HANDOFF)/htp_core.equivalence.rpt
 	ls -l $(HANDOFF) $(HANDOFF_B1)
 
@@ -204,8 +204,8 @@ define write_views
 	  || { tail -n 20 $(1)/logs/views_$(2).log; exit 1; }
 endef
 
-# Views, GDS, netlist and parasitics of the final database in folder $(1), and the modes' constraints,
-# copied to folder $(2)
+# Views, GDS, netlist and parasitics of the final database in folder $(1), and the modes' hand-off constraints
+# at each corner, copied to folder $(2)
 define copy_views
 	mkdir -p $(2)
 	cp $(1)/views_out/htp_core.lef $(1)/views_out/htp_core_ss_100C_1v60.lib $(1)/views_out/htp_core_ff_n40C_1v95.lib $(2)/
@@ -213,8 +213,7 @@ define copy_views
 	cp $(1)/final.v $(2)/htp_core.v
 	cp $(1)/6_final.max.spef $(2)/htp_core.max.spef
 	cp $(1)/6_final.min.spef $(2)/htp_core.min.spef
-	cp constraints/func.sdc $(2)/htp_core.func.sdc
-	cp constraints/shift.sdc $(2)/htp_core.shift.sdc
+	cp $(call handoff_sdcs,$(1)) $(2)/
 endef
 
 $(FLOW)/views_out/htp_core_ss_100C_1v60.lib $(FLOW)/views_out/htp_core.lef: $(FLOW)/6_final.odb flow/views.tcl
@@ -254,3 +253,4 @@ port-clocks-fails: $(FLOW)/6_final.odb
 
 include flow/b1.mk
 include eco/b1.mk
+include flow/handoff.mk

@@ -29,8 +29,17 @@ layout, A0's to ``build/handoff/`` and B1's to ``build/handoff/b1/``:
      - routed netlist
    * - ``htp_core.max.spef``, ``htp_core.min.spef``
      - parasitics with the kit's maximum and minimum extraction rules
-   * - ``htp_core.func.sdc``, ``htp_core.shift.sdc``
-     - the block's constraints in functional and shift mode
+   * - ``htp_core.func.ss_100C_1v60.sdc``, ``htp_core.func.ff_n40C_1v95.sdc``,
+       ``htp_core.shift.ss_100C_1v60.sdc``, ``htp_core.shift.ff_n40C_1v95.sdc``
+     - the block's constraints per mode and corner, each readable alone: the
+       port budgets are resolved against the built tree's mean register clock
+       arrival at that corner (the header gives the arrival and the register
+       it was read at), and clocks are propagated. ``make views`` checks that
+       each loads in a session of its own without any other file and gives
+       the same port, group and design slacks as the project's constraints
+       within 1 ps (``check-handoff-sdc``; ``check-handoff-sdc-fails`` shows
+       the check failing on a late input delay, a sourced helper and a
+       dropped output delay)
    * - ``htp_core.equivalence.rpt``
      - the proof that the routed netlist equals the revision's RTL
    * - ``htp_core.spare_map.rst`` (B1 only)

@@ -121,7 +121,7 @@ B1_HANDOFF_VIEWS := $(B1_FLOW)/views_out/htp_core.lef $(B1_FLOW)/views_out/htp_c
   $(B1_FLOW)/views_out/htp_core_ff_n40C_1v95.lib
 .PHONY: views-b1
 
-views-b1: $(HANDOFF_B1)/htp_core.lef check-xor check-equivalence-b1
+views-b1: $(HANDOFF_B1)/htp_core.lef check-xor check-equivalence-b1 check-handoff-sdc-b1
 	$(PYTHON) scripts/spare_map.py --def $(A0_FLOW)/final.def --scan $(A0_FLOW)/scan_chains.rpt \
 	  --b1 $(B1_SPARE_LOG) $(SPARE_POINTS) --output $(HANDOFF_B1)/htp_core.spare_map.rst
 	cp $(XOR_OUT)/xor_layers.txt $(HANDOFF_B1)/htp_core.xor_layers.txt
