@@ -376,3 +376,93 @@ review of the same kind, which added the findings R3-2 to R3-12.
        balance that placement met every clock target, and B1's ECO then
        missed setup by 0.160 to 0.703 ns (r23)
      - not covered
+
+Study for the 55% outline
+=========================
+
+The floorplan study in the specification (Floorplan, Study for the 55%
+outline) was read the same way before any run at that outline, against the
+requirements, the specification, the flow's scripts and release 1.2's layout;
+its findings are numbered R6-1 to R6-9. The study's first plan changed as
+the fixes say, and the study now gives the plan that was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R6-1
+     - Column channel 1 at 30.4 um keeps 10.4 um of rows between the halos;
+       the tap placement leaves rows under 14 um beside a macro without taps
+     - high
+     - the column channels close to the halos (20.24 um, no rows); the
+       channel's logic moves to the row channels and the east channel
+     - run r24, floorplan check
+   * - R6-2
+     - No spare group (at least 10.9 x 14.2 um) fits 10.4 um of rows, and the
+       rows' middle lies 234 um from the nearest group
+     - high
+     - as R6-1: no rows, so no row point to reach
+     - run r24, floorplan check (spare reach)
+   * - R6-3
+     - The track figures count the halos but compare them with nets counted
+       between the halos; met4 loses two tracks to each power strap (two or
+       three straps per channel); with the east channel's 81 nets sent to
+       column channel 2, about 195 nets meet about 125 tracks there
+     - high
+     - the field's vertical traffic gets the east channel (40 um, 30 um of
+       rows) beside the packet unit, and the column channels keep only their
+       halos' tracks; the study's track figures are marked as counted from
+       pitches until the run measures them
+     - run r24, global route overflow by region
+   * - R6-4
+     - The density budget added to 54.6%, not 55.1%, took a strip figure that
+       no derivation gives (the normalizer's 45k back in the strip gives
+       about 64 to 67%), and mixed the routed layout's 708,008 um2 with the
+       placed 669,314 um2
+     - high
+     - the budget is taken at placement, as the floorplan check measures it,
+       region by region without overlaps; row channels keep release 1.2's
+       59.56 um so that they take the column channels' logic at release
+       1.2's density
+     - run r24, floorplan check's region densities
+   * - R6-5
+     - The clock trunk's spine runs down column channel 1, and the north rib
+       sits inside the top row's capture band
+     - medium
+     - the spine takes the widest of the column and east channels (the east
+       channel in r24); the north rib runs above the capture band
+     - run r24, clock check
+   * - R6-6
+     - The half-cycle read has no figure for the new positions (release 1.2:
+       2.835 ns worst, ``u_orbit.u_ram3``); the study placed the north
+       capture band wrongly (it lies 10 to 26 um above the macro tops)
+     - medium
+     - the capture bands stay as in release 1.2, the study says where
+     - run r24, slack of the read-capture paths
+   * - R6-7
+     - The readback multiplexer written as a chain gives equivalent mutants
+       (``== 2'd1`` to ``>= 2'd1``), passes an unknown select on where the
+       case statement chose ``stored7``, and the readback is only about 17
+       of the 134 nets at column channel 2's worst cut
+     - medium
+     - the RTL stays as frozen: the change is dropped
+     - this review
+   * - R6-8
+     - The study does not check B1's cells within reach of the changed
+       channels (the kick gate by the orbit macros, the framing-error flag
+       2 mm from its read)
+     - medium
+     - B1's ECO runs on each A0 that routes, and its spare choice is judged
+       on that A0's routed slack
+     - B1 on run r24's A0
+   * - R6-9
+     - Attempts judged before any of the study's figures is measured
+     - low
+     - every figure of the plan is read back from the run's placement and
+       global route and recorded against the budget
+     - run r24 record

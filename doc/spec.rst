@@ -658,6 +658,287 @@ utilization counts the whole core, so the project's own floorplan check
 measures it by this definition, and reports the density of the strip, the
 south band and each channel as well.
 
+Study for the 55% outline
+-------------------------
+
+The outline that 55% asks for is the die of runs r08 to r10: 2,567.3 x
+1,977.4 um (5,076,603 um2), a core of 2,556.3 x 1,966.5 um, 48.4 um narrower
+and 36.6 um lower than release 1.2's. Its free area is 1,214,200 um2, and
+release 1.2's placed cells and taps (669,314 um2, run r21) fill 55.1% of it.
+The three earlier attempts kept the channels of release 1.2 and took the
+193,600 um2 from the strip, the gap beside the keep-out, the east channel and
+the row channels, where the wires needed room. This study starts from where
+the wires go.
+
+What the field's edges need
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each macro's connected signal pins, by edge (``wmask0`` is tied high, and
+``dout0`` is unused):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Where they lie
+   * - bottom
+     - 40: ``din0`` 32, ``addr0`` 2, ``wmask0`` 4, ``addr1`` 2
+     - 80 to 617 um from the left corner, met4
+   * - top
+     - 35: ``dout1`` 32, ``addr1`` 2, ``clk1``
+     - 144 to 654 um, met4
+   * - left
+     - 10: ``addr0`` 7, ``csb0``, ``web0``, ``clk0``
+     - 40 to 185 um above the bottom corner, met3
+   * - right
+     - 6: ``addr1`` 5, ``csb1``
+     - 68 to 396 um, met3
+
+Every macro blocks met1 to met4 over its whole area. The pin-rich edges are the
+top and bottom ones, so every row channel, the north channel and the south
+band stay; the left and right edges have 16 pins a macro between them, and the
+column channels and the east channel carry mostly wires that pass.
+
+Release 1.2's routed layout, measured by ``make channel-study``
+(``flow/channel_study.tcl``) on the build of run r22. Tracks are those of the
+channel's preferred vertical or horizontal layers that cross a cut through its
+middle (between the halos), less the power grid's; nets are those that cross
+the same cut:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Facing pins
+     - Free tracks at the cut
+     - Nets across the cut
+     - What passes along
+     - Cells and taps / rows
+   * - strip, 398.5 um
+     - 33 (orbit left edges)
+     - met2 866, met4 377
+     - 441
+     - the datapath's own wires
+     - 405,677 / 656,726 um2, 61.8%: equalizer 302k, normalizer 15k,
+       framer 9k
+   * - gap, 44.0 um
+     - 7
+     - met2 95, met4 42
+     - 52
+     - normalizer wires to the north channel
+     - 72.8%
+   * - north channel, 46.6 um between halos
+     - 105 (three top edges)
+     - met1 102, met3 68
+     - 59
+     - divider wires from the gap
+     - 37.1%, of which normalizer 26k
+   * - row channels 1 to 3, 39.6 um
+     - 225 each (three bottom and three top edges)
+     - met1 86, met3 58
+     - 81, 104, 77
+     - turn buffer write and stream buses, orbit output word to the packet
+       unit (22 nets in row channel 3), divider outputs to the orbit macros
+     - 46.0, 42.7, 46.3%; normalizer 10k and 9k in rows 1 and 3
+   * - column channel 1, 28.3 um
+     - 24 + 40
+     - met2 61, met4 27
+     - 56 to 84
+     - orbit logic of row 2, the orbit write data (17)
+     - 18.7%
+   * - column channel 2, 40.3 um
+     - 24 + 40
+     - met2 87, met4 38
+     - 58 to 134
+     - turn buffer logic (35) and write data (31), readback read data
+     - 14.5%
+   * - east channel, 30.0 um
+     - 24
+     - met2 65, met4 29
+     - 10 to 81
+     - turn buffer logic (20), ``record_valid`` (11)
+     - 17.8%
+   * - south band, 93.2 um
+     - 120 (three bottom edges)
+     - met1 205, met3 137
+     - 126
+     - packet unit's own wires
+     - 56.9%: packet 51k, equalizer 33k, normalizer 10k
+
+Three things follow. The channels that carry the most wires are the column
+channels, not for their pins but for the turn buffer's buses and its readback:
+the 256 read-capture outputs of the turn buffer meet in a multiplexer whose
+first gates pair macros of one column (``u_ram0`` with ``u_ram1``, ``u_ram2``
+with ``u_ram3``), so that read data run from row to row; its 616 cells and
+buffers spread over every channel, and column channel 2 at the second row is
+the only place in the layout where the wires come near the tracks (134
+against 125). The normalizer, which has no room left in the strip, spills
+into the gap, the north channel and row channels 1 and 3 (45k), and its
+wires then cross the gap and the row channels' mouths, which is what
+overflowed in runs r08 to r10. And the south band's density comes from the
+equalizer's spill as much as from the packet unit.
+
+Plan
+~~~~
+
+The width to give up comes from the column channels, whose rows are 12 to 19%
+full, and it goes to the strip and the gap; the height comes from the north
+channel and the south band. The plan below is the one that was run first; a
+reading of the study's first draft (design review, findings R6-1 to R6-9)
+changed it as those findings say.
+
+- Both column channels close to the halos (20.24 um from macro to macro, no
+  rows). Their 16 pins a macro (the orbit's read address on the right edges,
+  the turn buffer's write address and controls on the left edges) are
+  reached through the two halos, 20 um of met2 and met4, about 43 met2 and 17
+  met4 tracks after the straps. The logic that sat in them (18,200 um2 at
+  placement in release 1.2) moves to the row channels and the east channel.
+  Rows under 14 um would get no taps, and no spare group fits them (R6-1,
+  R6-2).
+- The east channel keeps 40 um (30 um of rows): the turn buffer's logic and
+  its buses that run past the field, the clock trunk's spine, and the 6
+  right-edge pins a macro. It lies beside the packet unit and the output
+  pins, so the traffic that runs down the field ends where it is used
+  (R6-3).
+- Row channels keep 59.56 um (row pitch 476.1 um), the north channel drops
+  to 36.48 um (26.48 um between the halo and the core edge: the 16 um capture
+  band, then the clock trunk's north rib above it), and the south band to
+  72.52 um. The field's west halo then stands 416.4 um from the core edge,
+  and the gap beside the keep-out widens from 44.0 to 61.9 um.
+- The packet unit keeps its region in the south band below the turn buffer
+  columns, next to the east output pins.
+- The readback multiplexer stays as frozen. Pairing the macros of a row in
+  the RTL would move about 17 of the 134 nets at column channel 2's worst
+  cut, synthesis and the placer decide where its gates go, and the change
+  would bring equivalent mutants (R6-7).
+- Macros stay unmirrored. Mirroring rows 1 and 3 would put two port 0 edges,
+  fed from one write bus, in row channels 1 and 3 and two capture bands in
+  row channel 2; it is the third attempt below, for the case where the row
+  channels are the limit.
+
+Density budget at placement (cells and taps over rows, as the floorplan
+check measures them), from release 1.2's placement (669,314 um2, run r21) and
+the channel report's split by unit. The regions do not overlap: the strip
+runs from the core's south edge to the keep-out, with the gap; the south
+band lies east of the strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Rows, um2
+     - Cells and taps, um2
+     - Density
+     - Routed at
+   * - strip, 416.4 um wide, and the gap
+     - 693,100
+     - 431,000: release 1.2's strip (392,000) and the normalizer that
+       spilled into the north and row channels (about 40,000)
+     - 62.2%
+     - 66.7% (r07), 59.6% (r11)
+   * - south band east of the strip, 72.52 um
+     - 155,200
+     - 100,000: release 1.2's south band less its south-west corner
+     - 64.4%
+     - 62.4% (r10, which failed elsewhere), 49.3% (r11)
+   * - north channel, 26.48 um of rows
+     - 56,400
+     - 13,000: the top row's capture flops and the orbit and turn buffer
+       logic of that row
+     - 23%
+     - 35.8% (r11)
+   * - row channels, 3 x 39.56 um of rows
+     - 252,600
+     - 110,000: release 1.2's less the normalizer, with the column channels'
+       logic
+     - 43.5%
+     - 40.0 to 42.9% (r11)
+   * - east channel, 30 um of rows
+     - 52,400
+     - 15,300
+     - 29%
+     - 17.0% (r11)
+   * - total
+     - 1,209,700
+     - 669,300
+     - 55.3%
+     -
+
+The strip stays between r11's and r07's densities, the row channels at
+r11's; the south band rises most, and the north channel keeps room. The
+figure that decides the attempt is read from its placement.
+
+Tracks, counted from the pitches and the power grid, not measured: the
+column channels' halos give about 43 met2 and 17 met4 tracks each, the east
+channel about 87 met2 and 39 met4; release 1.2 ran 56 to 84 nets down column
+channel 1, 58 to 134 down column channel 2 and 10 to 81 down the east
+channel, counted between the halos, about 280 at the worst row against about
+246 tracks. The placer has to move part of that traffic into the row
+channels' logic and the strip's east edge; the global route shows whether it
+does.
+
+Other checks of the plan:
+
+- Orbit and turn buffer half-cycle read: each capture band keeps 16 um,
+  10 to 26 um above its macro's top edge, as in release 1.2 (2.835 ns of
+  slack at worst there, ``u_orbit.u_ram3``).
+- Clock trunk: the spine takes the widest of the column and east channels,
+  the east channel here; the north rib runs above the top row's capture
+  band, and the row ribs along the row channels' middles, above the bands.
+- Taps and spares: no rows are left under 14 um between halos.
+
+Attempts
+~~~~~~~~
+
+Each attempt was planned from what the one before showed, judged at
+placement and global route (overflow by layer and where, WNS and TNS at ss,
+each region's density against the budget), and would have gone on to
+detailed routing only without an overflow hotspot and with setup within 5%
+of the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Plan
+     - Placement
+     - Global route
+   * - r24
+     - the plan above: both seams closed, the vertical traffic on a 40 um
+       east channel
+     - 55.3%, strip 63.8%, every region within two points of the budget;
+       +0.258 ns at ss after the tree
+     - 9% of the die over capacity, 13,014 gcell edges short; wires over
+       the turn buffer's macros along the middle seam; −0.672 ns
+   * - r25
+     - the orbit seam closed, the middle seam at 64.4 um, no east channel
+     - 55.1%, strip 65.5%; +0.200 ns after the tree
+     - 7% over, 4,856 edges short, at the closed orbit seam over the lower
+       two rows; −0.275 ns; detailed routing stopped at its fourth pass
+       with 4,185 violations
+   * - r26
+     - r25 with the orbit unit's write and output registers in a band
+       along the strip's east edge, so that its buses run down the strip
+     - 56.0%, strip 66.4%; −3.440 ns after the tree
+     - 14% over, 15,923 edges short, at the row channels' west mouths and
+       still over the orbit and first turn buffer columns; −3.328 ns
+
+None routed. What limits the outline is the field's vertical traffic: the
+orbit unit's and the turn buffer's write data each feed macros in all four
+rows, and the orbit output word and the readback run from the field to the
+south band, so each seam keeps about the width it has in release 1.2
+(release 1.2 ran 56 to 84 nets down the orbit seam, counted between its
+halos, where a closed seam has about 60 tracks, counted from the pitches). With both seams at release 1.2's widths the 48.4 um that the outline
+takes can only come from the strip and the gap, which r08 to r10 showed too
+narrow for the datapath. The die therefore stays at release 1.2's outline
+(r07's), and the die-area goal and the 55% target stay open in
+``signoff/pending`` with this study's figures. A smaller outline would need
+fewer buses down the field: for example a write data register per macro row
+(a cycle more on the write path), or the turn buffer's macros grouped by row
+so that one write bus serves each row; both change the RTL beyond what this
+study could give a reason for without a run of its own.
+
 Power
 -----
 

@@ -272,5 +272,40 @@ of macros, halos and keep-out.
      - B: 2,508 spare cells in 209 groups
      - 47.3% (A), 47.6% (B)
 
+   * - `r24 <r24.rst>`_
+     - working copy of d880f1c (not landed)
+     - 55% outline, both seams closed, 40 um east channel: global route
+       (stopped)
+     - −0.672 / +1.642 (global route)
+     - −3.83
+     - +0.031 (ff, after the tree)
+     - 9% of the die, 13,014 gcell edges short
+     - not run
+     - 2,982 spare cells in 142 groups
+     - 55.3%
+
+   * - `r25 <r25.rst>`_
+     - working copy of d880f1c (not landed)
+     - 55% outline, orbit seam closed, 64.4 um middle seam: detailed route
+       (stopped at its fourth pass)
+     - −0.275 / +0.802 (global route)
+     - −1.11
+     - +0.013 (ff, after the tree)
+     - 7% of the die, 4,856 gcell edges short
+     - 4,185 (router, fourth pass)
+     - as r24
+     - 55.1%
+
+   * - `r26 <r26.rst>`_
+     - working copy of d880f1c (not landed)
+     - r25 with the orbit unit's buses in the strip: global route (stopped)
+     - −3.328 / +1.072 (global route)
+     - −248.01
+     - +0.020 (ff, after the tree)
+     - 14% of the die, 15,923 gcell edges short
+     - not run
+     - as r24
+     - 56.0%
+
 ``runs/signoff.csv`` holds the main figures of both revisions from r22,
 written by the sign-off command's ``--record`` option.
