@@ -44,6 +44,13 @@ set balance_shift 0
 # (run r20)
 set balance_late_margin 0.05
 
+# The rounds stop once the routed reading meets the clock check's targets
+# with this much in hand, in ns: the final stage moved the latest pin by up
+# to 14 ps (r20), and a round that changes a tree that meets them can only
+# make it worse: r22's trial read 5.471 ns at the latest pin and 0.271 ns of
+# skew after its fourth round, and 5.549 ns after the fifth.
+set balance_final_allowance {insertion 0.02 skew_slow 0.02 skew_fast 0.01}
+
 # Kinds tried in place on a branch that misses, each round
 set balance_trials 6
 set balance_serial 0
@@ -360,6 +367,32 @@ proc balance_room {pads} {
   return $room
 }
 
+# Whether the branches' pins meet core_clk's insertion limits at both corners
+# and its skew limits, with the final stage's allowance
+proc balance_met {measured} {
+  if {![dict size $measured]} {
+    return 0
+  }
+  set lows {}
+  set highs {}
+  set fast_lows {}
+  set fast_highs {}
+  dict for {name entry} $measured {
+    lassign $entry slow fast slow_low slow_high fast_low fast_high
+    lappend lows $slow_low
+    lappend highs $slow_high
+    lappend fast_lows $fast_low
+    lappend fast_highs $fast_high
+  }
+  set latest [tcl::mathfunc::max {*}$highs]
+  set fast_latest [tcl::mathfunc::max {*}$fast_highs]
+  set allowance $::balance_final_allowance
+  return [expr {$latest <= [dict get $::clock_insertion_limits core_clk slow] - [dict get $allowance insertion] &&
+    $fast_latest <= [dict get $::clock_insertion_limits core_clk fast] - [dict get $allowance insertion] &&
+    $latest - [tcl::mathfunc::min {*}$lows] <= [dict get $::clock_skew_limits core_clk slow] - [dict get $allowance skew_slow] &&
+    $fast_latest - [tcl::mathfunc::min {*}$fast_lows] <= [dict get $::clock_skew_limits core_clk fast] - [dict get $allowance skew_fast]}]
+}
+
 # Each branch's middles, one line a branch, latest at the slow corner first
 proc balance_write_branches {path measured} {
   set rows {}
@@ -594,16 +627,44 @@ proc balance_round_extracted {label {exact 0}} {
         incr left
       }
     } elseif {($need < -$aim_slow / 2 || $beyond) && [llength $chain]} {
-      # The delay cell next to the input comes out
+      # The delay cell next to the input comes out, unless that would make the
+      # branch early by more than it is late now: then the cell takes the kind
+      # whose delay comes nearest to its own less the lateness, whatever its
+      # width, and legalization makes room.  Taken out whole, a cell put in
+      # the round before swung a strip tap between 4.26 and 5.49 ns from
+      # round to round (r22's trial).
       set last [lindex $chain end]
-      set upstream [[balance_input $last] getNet]
-      set output [[balance_output $last] getNet]
-      set input [balance_input $inst]
-      $input disconnect
-      $input connect $upstream
-      odb::dbInst_destroy $last
-      odb::dbNet_destroy $output
-      incr removed
+      set last_kind [[$last getMaster] getName]
+      set late [expr {max(-$need, $slow_high - $late_limit)}]
+      set cut [expr {[dict exists $delays $last_kind] ? [lindex [dict get $delays $last_kind] 0] : 0.0}]
+      set kind ""
+      if {$cut > 2 * $late + $aim_slow} {
+        set wanted [expr {$cut - $late}]
+        foreach cell [dict keys $delays] {
+          set cell_slow [lindex [dict get $delays $cell] 0]
+          if {$cell eq $last_kind || $cell_slow >= $cut} {
+            continue
+          }
+          set miss [expr {abs($cell_slow - $wanted)}]
+          if {$kind eq "" || $miss < $kind_miss} {
+            set kind $cell
+            set kind_miss $miss
+          }
+        }
+      }
+      if {$kind ne ""} {
+        $last swapMaster [[ord::get_db] findMaster $kind]
+        incr swapped
+      } else {
+        set upstream [[balance_input $last] getNet]
+        set output [[balance_output $last] getNet]
+        set input [balance_input $inst]
+        $input disconnect
+        $input connect $upstream
+        odb::dbInst_destroy $last
+        odb::dbNet_destroy $output
+        incr removed
+      }
     } else {
       incr left
     }

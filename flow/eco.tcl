@@ -257,6 +257,7 @@ proc balance_extracted {label} {
   balance_write_branches $flow_dir/reports/clock_branches_$label.txt $extracted
   lappend balance_lines "$label extracted: [balance_spread $extracted]"
   puts "clock balance: $label extracted: [balance_spread $extracted]"
+  return $extracted
 }
 proc balance_round {label lines} {
   global balance_lines summary_lines changed_cells rerouted violations markers antennas slack flow_dir
@@ -265,7 +266,7 @@ proc balance_round {label lines} {
     lappend balance_lines $line
   }
   lassign [round_finish "clock balance $label"] round_changed round_rerouted round_markers round_antennas
-  balance_extracted $label
+  set extracted [balance_extracted $label]
   lassign [limit_line "clock balance $label"] line round_violations
   write_slack $flow_dir/reports/eco_slack_round.txt
   set round_slack [worst_scene_slack]
@@ -280,13 +281,16 @@ proc balance_round {label lines} {
   set antennas $round_antennas
   set slack $round_slack
   round_keep
+  return [list $extracted]
 }
 if {[llength [balance_branches_of_tree]]} {
-  balance_extracted before
-  for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
+  set extracted [balance_extracted before]
+  for {set pass 1} {$pass <= $clock_balance_passes && ![balance_met $extracted]} {incr pass} {
     round_start
-    balance_round p$pass [balance_round_extracted p$pass [expr {$pass == $clock_balance_passes}]]
+    lassign [balance_round p$pass [balance_round_extracted p$pass [expr {$pass == $clock_balance_passes}]]] extracted
   }
+  lappend balance_lines [expr {[balance_met $extracted] ? "targets met with the final stage's allowance" : \
+    "targets not met after $clock_balance_passes rounds"}]
 }
 
 # The best database so far, by the repair rounds' rule: fewer limit
