@@ -18,7 +18,7 @@ SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 VIEWS := $(FLOW)/views/$(SRAM).lef $(FLOW)/views/$(SRAM)_TT_1p8V_25C.lib
 
-.PHONY: floorplan pdn place picture cts route eco final gds check-floorplan check-floorplan-fails check-capture-fails check-layout \
+.PHONY: floorplan pdn place picture cts route eco final gds check-floorplan check-floorplan-fails check-capture-fails check-spares-fails check-layout \
   check-layout-fails clean-flow FORCE
 
 floorplan: $(FLOW)/2_pdn.odb
@@ -157,6 +157,17 @@ check-capture-fails: $(FLOW)/3_place.odb
 	  > $(FLOW)/check_capture_moved.txt 2>&1; then \
 	  cat $(FLOW)/check_capture_moved.txt; echo "check_floorplan passed a capture flop far from its macro"; exit 1; fi
 	@grep "FAIL capture" $(FLOW)/check_capture_moved.txt
+
+# The spare reach by cell type must fail on the placed design with the and2_2 of
+# every channel group moved to the south-west corner of the core
+check-spares-fails: $(FLOW)/3_place.odb
+	@sed -E '/^ *- spare_ch[0-9]+_and2_2_0 / s/\( [0-9]+ [0-9]+ \)/( 5520 5440 )/' \
+	  $(FLOW)/3_place.def > $(FLOW)/spares_moved.def
+	@if cmp -s $(FLOW)/spares_moved.def $(FLOW)/3_place.def; then echo "the bad case moved no spare cell"; exit 1; fi
+	@if $(PYTHON) scripts/check_floorplan.py --def $(FLOW)/spares_moved.def --only spares \
+	  > $(FLOW)/check_spares_moved.txt 2>&1; then \
+	  cat $(FLOW)/check_spares_moved.txt; echo "check_floorplan passed spare and2_2 cells far from their groups"; exit 1; fi
+	@grep "FAIL spares: every row point within .* of a spare cell of each" $(FLOW)/check_spares_moved.txt
 
 # Final layout and its reports against the CI's rules, less what signoff/pending lists
 LAYOUT_LEFS := --lef $(PLATFORM)/lef/sky130_fd_sc_hd.tlef --lef $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef

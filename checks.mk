@@ -10,7 +10,7 @@ SIGNOFF_B1 = signoff run signoff/htp_core_b1.toml -D b1_build=$(B1_BUILD) -D a0_
 # size through detailed routing and GDS, and the project's own checks, each with its failing case.
 # Revision B1 follows: its ECO on A0's final database, the check of its routed layout, its proof
 # against the patched RTL and its early check.
-ci: signoff-fast gds picture check-floorplan check-floorplan-fails check-capture-fails signoff-early \
+ci: signoff-fast gds picture check-floorplan check-floorplan-fails check-capture-fails check-spares-fails signoff-early \
     check-layout check-layout-fails port-clocks port-clocks-fails check-equivalence check-equivalence-fails \
     check-scan check-scan-fails check-xprop check-xprop-fails check-bench-pace check-bench-pace-fails \
     b1 check-b1-layout check-equivalence-b1 signoff-early-b1

@@ -181,26 +181,10 @@ proc cover {x y {count_only 0}} {
   return $new
 }
 
-# Channel points first, then the grid points that reach an open sample, then
-# groups placed beside whatever row points are still out of reach
-proc choose_sites {candidates half_width half_height} {
-  set ::open_bins [dict create]
-  set index 0
-  foreach sample $::samples {
-    dict lappend ::open_bins [bin_of {*}$sample] $index
-    incr index
-  }
+# Groups beside the row points that no group reaches yet, each where it
+# reaches most of them
+proc sites_for_open {half_width half_height} {
   set chosen {}
-  foreach kind {channel grid} {
-    foreach point $candidates {
-      if {[lindex $point 2] eq $kind && [group_fits {*}[lrange $point 0 1] $half_width $half_height]} {
-        if {[cover {*}[lrange $point 0 1] 1] > 0} {
-          cover {*}[lrange $point 0 1]
-          lappend chosen $point
-        }
-      }
-    }
-  }
   foreach key [lsort [dict keys $::open_bins]] {
     while {[llength [dict get $::open_bins $key]] > 0} {
       lassign [lindex $::samples [lindex [dict get $::open_bins $key] 0]] sx sy
@@ -232,6 +216,30 @@ proc choose_sites {candidates half_width half_height} {
   return $chosen
 }
 
+# Channel points first, then the grid points that reach an open sample, then
+# groups placed beside whatever row points are still out of reach
+proc choose_sites {candidates half_width half_height} {
+  set ::open_bins [dict create]
+  set index 0
+  foreach sample $::samples {
+    dict lappend ::open_bins [bin_of {*}$sample] $index
+    incr index
+  }
+  set chosen {}
+  foreach kind {channel grid} {
+    foreach point $candidates {
+      if {[lindex $point 2] eq $kind && [group_fits {*}[lrange $point 0 1] $half_width $half_height]} {
+        if {[cover {*}[lrange $point 0 1] 1] > 0} {
+          cover {*}[lrange $point 0 1]
+          lappend chosen $point
+        }
+      }
+    }
+  }
+  lappend chosen {*}[sites_for_open $half_width $half_height]
+  return $chosen
+}
+
 # Sets per group, grown until the groups that fit reach the count
 set logic_count [llength $spare_logic]
 for {set sets 1} {$sets <= 20} {incr sets} {
@@ -246,6 +254,32 @@ for {set sets 1} {$sets <= 20} {incr sets} {
 }
 puts [format "spares: %d groups of %d cells (%d logic sets), every row point within %.0f um of one, %d spare cells for %d instances" \
   [llength $sites] [expr {3 + $sets * $logic_count}] $sets $cover_radius $total $instances]
+
+# Reach by cell type
+# A type that a group holds once may stand at its corner, and legalization
+# spreads groups further in narrow channels: with the groups above alone, the
+# nearest and2_2 lay 106.4 um from the die's south-east corner, past the
+# grid's 106.1 um (run r21).  The groups above stay where they are, and more
+# groups go beside the row points that lie farther than the radius less a
+# group's half diagonal from all of them.  Placing every group for the
+# smaller radius moved them all and threw the clock balance off (r21).
+set type_radius [expr {$cover_radius - hypot($half_width, $half_height)}]
+set ::cover_radius $type_radius
+set ::bin_size $type_radius
+set ::open_bins [dict create]
+set index 0
+foreach sample $samples {
+  dict lappend ::open_bins [bin_of {*}$sample] $index
+  incr index
+}
+foreach site $sites {
+  cover {*}[lrange $site 0 1]
+}
+set extra [sites_for_open $half_width $half_height]
+lappend sites {*}$extra
+set total [expr {[llength $sites] * (3 + $sets * $logic_count)}]
+puts [format "spares: %d groups more, every row point within %.0f um of one, %d groups and %d spare cells in all" \
+  [llength $extra] $type_radius [llength $sites] $total]
 
 # Groups
 set clock_net [$block findNet core_clk]

@@ -661,8 +661,19 @@ def check_spares(report, settings, floorplan):
     for sram in floorplan.srams():
         box = floorplan.box(sram)
         blocked.append((box[0] - floorplan.halo, box[1] - floorplan.halo, box[2] + floorplan.halo, box[3] + floorplan.halo))
+    # The same reach to the nearest spare cell of each type, at the cell's origin:
+    # a group's cells spread round its centre, further in narrow channels
+    kind_bins = {}
+    for kind in kinds[:-1]:
+        kind_bins[kind] = defaultdict(list)
+    for members in groups.values():
+        for member in members:
+            if member["master"] in kind_bins:
+                kind_bins[member["master"]][(int(member["x"] // pitch), int(member["y"] // pitch))].append(
+                    (member["x"], member["y"]))
     step = round(5.0 * floorplan.dbu)
     worst = (0.0, None)
+    kind_worst = dict((kind, (0.0, None)) for kind in kind_bins)
     points = 0
     for _, x0, y0, _, count, site in floorplan.design["rows"]:
         height = floorplan.row_height
@@ -677,10 +688,22 @@ def check_spares(report, settings, floorplan):
                            for _, gx, gy in bins.get((bx + i, by + j), ())), default=float("inf"))
             if nearest > worst[0]:
                 worst = (nearest, (x, y))
+            for kind, cells in kind_bins.items():
+                nearest = min((math.hypot(x - cx, y - cy) for i in (-1, 0, 1) for j in (-1, 0, 1)
+                               for cx, cy in cells.get((bx + i, by + j), ())), default=float("inf"))
+                if nearest > kind_worst[kind][0]:
+                    kind_worst[kind] = (nearest, (x, y))
     where = "at (%.1f, %.1f)" % (worst[1][0] / floorplan.dbu, worst[1][1] / floorplan.dbu) if worst[1] else ""
     report.result("spares", points > 0 and worst[0] <= reach,
                   "every row point within %.1f um of a group, as on a %.0f um grid: farthest %.1f um %s (%d points)"
                   % (reach / floorplan.dbu, pitch / floorplan.dbu, worst[0] / floorplan.dbu, where, points))
+    far_kind = max(kind_worst, key=lambda kind: kind_worst[kind][0])
+    distance, point = kind_worst[far_kind]
+    where = "at (%.1f, %.1f)" % (point[0] / floorplan.dbu, point[1] / floorplan.dbu) if point else ""
+    far = "%.1f um" % (distance / floorplan.dbu) if distance < float("inf") else "none within %.0f um" % (pitch / floorplan.dbu)
+    report.result("spares", points > 0 and distance <= reach,
+                  "every row point within %.1f um of a spare cell of each of %d types: farthest %s, %s %s"
+                  % (reach / floorplan.dbu, len(kind_worst), far, far_kind, where))
 
 
 # Netlist
