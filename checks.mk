@@ -13,7 +13,7 @@ SIGNOFF_B1 = signoff run signoff/htp_core_b1.toml -D b1_build=$(B1_BUILD) -D a0_
 ci: signoff-fast gds picture check-floorplan check-floorplan-fails check-capture-fails check-spares-fails signoff-early \
     check-layout check-layout-fails port-clocks port-clocks-fails check-equivalence check-equivalence-fails \
     check-scan check-scan-fails check-xprop check-xprop-fails check-bench-pace check-bench-pace-fails \
-    b1 check-b1-layout check-equivalence-b1 signoff-early-b1
+    b1 b1-trial-fails check-b1-layout check-equivalence-b1 signoff-early-b1
 
 signoff-fast:
 	$(SIGNOFF) --only $(SIGNOFF_FAST)

@@ -10,7 +10,7 @@ B1_VIEWS := $(B1_FLOW)/views/$(SRAM).lef $(B1_FLOW)/views/$(SRAM)_TT_1p8V_25C.li
 GDS_KIT = --tech $(PLATFORM)/sky130hd.lyt --lef $(PLATFORM)/lef/sky130_fd_sc_hd.tlef \
   --lef $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef --cells $(CELL_GDS) --cells $(SRAM_KIT)/gds/$(SRAM).gds
 
-.PHONY: b1 b1-synth check-b1-layout check-xor check-xor-fails spare-map spare-map-fails
+.PHONY: b1 b1-synth b1-trial-fails check-b1-layout check-xor check-xor-fails spare-map spare-map-fails
 
 b1: $(B1_FLOW)/final.gds
 
@@ -67,6 +67,14 @@ $(B1_FLOW)/final.def $(B1_FLOW)/final.v: $(B1_FLOW)/6_final.odb
 $(B1_FLOW)/final.gds: $(B1_FLOW)/final.gds.sum
 	$(PYTHON_EXE) flow/gds.py $(B1_FLOW)/final.def $@ $(GDS_KIT) --lef $(B1_FLOW)/views/$(SRAM).lef \
 	  > $(B1_FLOW)/logs/gds.log 2>&1 || { tail -n 20 $(B1_FLOW)/logs/gds.log; exit 1; }
+
+# The ECO's trial wiring on A0's database must undo a clean trial, and stop on a pin left on a trial net
+# and on an A0 folder without its extraction
+b1-trial-fails: $(A0_FLOW)/6_final.odb
+	@mkdir -p $(B1_BUILD)/trial_fails
+	FLOW_DIR=$(A0_FLOW) A0_FLOW_DIR=$(A0_FLOW) $(PNR) -exit tests/cases/b1_trial_leak.tcl \
+	  > $(B1_BUILD)/trial_fails/trial_leak.log 2>&1 || { tail -n 20 $(B1_BUILD)/trial_fails/trial_leak.log; exit 1; }
+	@grep -E "^(clean trial|leaked pin|missing extraction):" $(B1_BUILD)/trial_fails/trial_leak.log
 
 check-b1-layout: $(B1_FLOW)/6_final.odb
 	$(PYTHON) scripts/check_layout.py --flow $(B1_FLOW) $(LAYOUT_LEFS) --lef $(B1_FLOW)/views/$(SRAM).lef \

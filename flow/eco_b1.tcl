@@ -1684,7 +1684,7 @@ foreach master $spare_masters {
 # Choice of spare cells for the delta, run again when an input moves to another A0 net
 proc choose_spares {} {
   global net_kind drivers readers moved_loads anchors neighbours chosen used waiting
-  global net_points net_members net_weight instance_by_name cone instance_nets first_length chosen_length pass
+  global net_points net_members net_weight instance_by_name cone instance_nets first_length chosen_length pass load_points
   global delta_ports delta_wires delta_instances delta_roles spares spare_masters spare_flop block dbu fixed
   # Delta nets: input ports are A0 nets, outputs and wires are new
   set net_kind [dict create]
@@ -2209,250 +2209,734 @@ proc choose_spares {} {
   set chosen_length [delta_length]
   puts [format "eco_b1: half-perimeter of the delta's nets %.0f um at the nearest spares, %.0f um after %d passes" \
     $first_length $chosen_length $pass]
-  improve_by_slack
 }
 
-# Estimated slack of a choice
-# The lengths above do not see where a change's paths run short of time: on
-# r20's A0, with the kick register placed beside its next-state inputs in
-# the west strip, its output ran 874 um to the write-enable gate and B1
-# missed setup by 0.097 ns; moved by slack, both went beside that gate.
-# Each delta net's late arrival at ss is estimated: an A0 net's from A0's
-# timing on placement estimates at its driver, a new net's as the latest
-# arrival at its driver's inputs, or a spare flop's clock pin, plus the
-# driver's own delay and the wire to the net's farthest member.  On r20's A0,
-# spare cells of size 2 took about 0.5 ns, a spare flop 1.2 ns, and the
-# chains of spare and2 cells that buffer long nets 3.5 ns a mm at ss.  Slack
-# is taken at the new registers' D pins, one period after their clock pin's
-# arrival less setup and uncertainty, and at the A0 loads that move, against
-# their required times in A0.
-set estimate_gate_delay 0.5
-set estimate_flop_delay 1.2
-set estimate_wire_delay 3.5
-set estimate_flop_margin 0.5
+# Slew of the touched nets
+# A spare cell far from the loads it now drives, or an A0 cell far from the
+# spare cells it now feeds, can meet a long new wire.  Where a load on a
+# touched net sees more than this slew, timed on A0's extraction with
+# placement estimates on the touched nets, or where a spare cell's wire must
+# pass an SRAM over more than buffer_reach, a chain of unused spare and2
+# cells, both inputs on the net before, takes over the loads: every load of a net that a spare cell drives, and the spare inputs of
+# a net that an A0 cell drives, whose other loads stay as they are.  Loads
+# within buffer_reach of each other share a chain.  The way to them runs past
+# the nearer end of any SRAM in between and is cut into even stretches of at
+# most buffer_reach; where an A0 net is extended, the first stretch is half
+# as long, and behind a spare flop, whose output stage is small, the first
+# cell stands at the flop: with a first stretch of half length (188 um), the
+# kick flop's output drove 103 fF against its 102.5 fF limit at 1.509 ns of
+# slew in B1's sign-off (run r21).  A way shorter than one stretch gets one
+# cell at its start, except behind a spare cell where it is shorter than
+# direct_reach.  A cell goes only where an unused and2 lies within reach of
+# its point, since a chain that wandered between distant groups added 14 ns
+# to one path, and the chains' own nets are not buffered again.
+set repair_slew 1.0
+set buffer_reach 400.0
+set direct_reach 100.0
+set buffer_masters [list [dict get $derive::kinds and2]]
+set buffers 0
+set buffer_cells [dict create]
 
-proc pin_times {pin} {
-  set arrival -inf
-  set slack inf
-  foreach edge {rise fall} {
-    set value [get_property $pin arrival_max_$edge]
-    if {[string is double -strict $value] && abs($value) < 1e6} {
-      set arrival [expr {max($arrival, $value)}]
-    }
-    set value [get_property $pin slack_max_$edge]
-    if {[string is double -strict $value] && abs($value) < 1e6} {
-      set slack [expr {min($slack, $value)}]
+# An unused spare and2 near a point, with its inputs on a net; returns its output net
+proc spare_buffer {input x y role {trial 0}} {
+  global spares used block buffer_masters buffers log_lines dbu
+  set best ""
+  set best_distance inf
+  foreach master $buffer_masters {
+    foreach spare [dict get $spares $master] {
+      lassign $spare inst prefix spare_x spare_y
+      set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+      if {![dict exists $used [$inst getName]] && $distance < $best_distance} {
+        set best $spare
+        set best_distance $distance
+        set buffer_master $master
+      }
     }
   }
-  return [list $arrival $slack]
+  if {$best eq "" || $best_distance > $::buffer_reach * $dbu} {
+    return $input
+  }
+  lassign $best inst prefix
+  set name b1_buffer[incr buffers]
+  dict set used [$inst getName] $name
+  dict set ::buffer_cells [$inst getName] 1
+  if {$trial} {
+    set output [trial_net $name]
+    foreach pin {A B} {
+      trial_connect [$inst findITerm $pin] $input
+    }
+    trial_connect [$inst findITerm X] $output
+    return $output
+  }
+  release $inst cells
+  set tie_net [$block findNet ${prefix}_tie_low]
+  release $tie_net nets
+  touch $tie_net
+  set output [odb::dbNet_create $block $name]
+  foreach pin {A B} {
+    [$inst findITerm $pin] disconnect
+    [$inst findITerm $pin] connect $input
+  }
+  [$inst findITerm X] connect $output
+  touch $input
+  touch $output
+  lappend log_lines "spare [$inst getName] $buffer_master $name buffer:$role A=[$input getName] B=[$input getName] X=$name"
+  return $output
 }
 
-# A0's times at the delta's inputs and loads, and the order of its gates
-proc slack_setup {} {
-  global net_kind moved_loads delta_instances drivers spare_flop estimate_order input_arrival load_required
-  global clock_period clock_arrivals
-  estimate_parasitics -placement
-  set clock_period [get_property [get_clocks core_clk] period]
-  set clock_arrivals [dict create]
-  set input_arrival [dict create]
+# Way from a driver to its loads for a chain
+# Signals route on met1 to met4 only, so where an SRAM lies across the straight
+# way, the way runs past the macro's nearer end; a chain laid straight over
+# an SRAM row found no spares there and left 1,000 um stretches.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set macro_clearance [expr {20 * $dbu}]
+
+proc chain_way {from_x from_y to_x to_y} {
+  global macro_boxes macro_clearance
+  set x_min [expr {min($from_x, $to_x)}]
+  set x_max [expr {max($from_x, $to_x)}]
+  set y_min [expr {min($from_y, $to_y)}]
+  set y_max [expr {max($from_y, $to_y)}]
+  foreach box $macro_boxes {
+    lassign $box low_x low_y high_x high_y
+    if {$low_x <= $x_max && $high_x >= $x_min && $low_y > $y_min && $high_y < $y_max} {
+      set left [expr {$low_x - $macro_clearance}]
+      set right [expr {$high_x + $macro_clearance}]
+      set side [expr {abs($from_x - $left) + abs($to_x - $left) <= abs($from_x - $right) + abs($to_x - $right) ? $left : $right}]
+      return [list $from_x $from_y $side $from_y $side $to_y $to_x $to_y]
+    }
+    if {$low_y <= $y_max && $high_y >= $y_min && $low_x > $x_min && $high_x < $x_max} {
+      set below [expr {$low_y - $macro_clearance}]
+      set above [expr {$high_y + $macro_clearance}]
+      set side [expr {abs($from_y - $below) + abs($to_y - $below) <= abs($from_y - $above) + abs($to_y - $above) ? $below : $above}]
+      return [list $from_x $from_y $from_x $side $to_x $side $to_x $to_y]
+    }
+  }
+  return [list $from_x $from_y $to_x $to_y]
+}
+
+# Point at a distance along a way
+proc way_point {way distance} {
+  foreach {x0 y0} [lrange $way 0 1] break
+  foreach {x1 y1} [lrange $way 2 end] {
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $length && $length > 0} {
+      set share [expr {$distance / double($length)}]
+      return [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
+    }
+    set distance [expr {$distance - $length}]
+    set x0 $x1
+    set y0 $y1
+  }
+  return [list $x0 $y0]
+}
+
+proc way_length {way} {
+  set length 0
+  foreach {x0 y0} [lrange $way 0 1] break
+  foreach {x1 y1} [lrange $way 2 end] {
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+    set x0 $x1
+    set y0 $y1
+  }
+  return $length
+}
+
+proc buffer_slow_nets {{trial 0}} {
+  global block touched used repair_slew buffer_reach direct_reach dbu buffer_cells
+  set names [expr {$trial ? [trial_net_names] : [dict keys $touched]}]
+  set buffered 0
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [string match *_tie_* $name]} {
+      continue
+    }
+    set spare_driven 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [dict exists $used [[$iterm getInst] getName]]} {
+        set spare_driven [expr {![dict exists $buffer_cells [[$iterm getInst] getName]]}]
+        set driver $iterm
+      }
+    }
+    set loads {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {SCD SCE}} {
+        continue
+      }
+      if {$spare_driven || ([dict exists $used [$inst getName]] && ![dict exists $buffer_cells [$inst getName]])} {
+        lappend loads $iterm
+        set pin [get_pins -quiet [pin_name $iterm]]
+        if {[llength $pin]} {
+          set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+      }
+    }
+    # A spare's wire that must pass an SRAM runs longer than its estimate: an
+    # or2 526 um from its load across an SRAM row met 0.24 pF once routed,
+    # against 0.19 pF, at 1.89 ns, where the estimate stayed under this slew.
+    set detour 0
+    if {$spare_driven} {
+      lassign [center [$driver getInst]] driver_x driver_y
+      foreach iterm $loads {
+        set way [chain_way $driver_x $driver_y {*}[center [$iterm getInst]]]
+        if {[llength $way] > 4 && [way_length $way] > $buffer_reach * $dbu} {
+          set detour 1
+        }
+      }
+    }
+    if {![llength $loads] || ($worst <= $repair_slew && !$detour)} {
+      continue
+    }
+    # Loads far apart get a chain each
+    set clusters {}
+    foreach iterm $loads {
+      lassign [center [$iterm getInst]] pin_x pin_y
+      set placed 0
+      for {set index 0} {$index < [llength $clusters]} {incr index} {
+        lassign [lindex $clusters $index] seed_x seed_y members
+        if {abs($pin_x - $seed_x) + abs($pin_y - $seed_y) <= $buffer_reach * $dbu} {
+          lset clusters $index 2 [concat $members [list $iterm]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend clusters [list $pin_x $pin_y [list $iterm]]
+      }
+    }
+    foreach cluster $clusters {
+      set members [lindex $cluster 2]
+      set load_x 0.0
+      set load_y 0.0
+      foreach iterm $members {
+        lassign [center [$iterm getInst]] pin_x pin_y
+        set load_x [expr {$load_x + $pin_x / double([llength $members])}]
+        set load_y [expr {$load_y + $pin_y / double([llength $members])}]
+      }
+      set tap_distance inf
+      foreach iterm [$net getITerms] {
+        if {[lsearch -exact $loads $iterm] >= 0 || ($spare_driven && $iterm ne $driver)} {
+          continue
+        }
+        lassign [center [$iterm getInst]] pin_x pin_y
+        if {abs($pin_x - $load_x) + abs($pin_y - $load_y) < $tap_distance} {
+          set tap_distance [expr {abs($pin_x - $load_x) + abs($pin_y - $load_y)}]
+          set tap_x $pin_x
+          set tap_y $pin_y
+        }
+      }
+      set way [chain_way $tap_x $tap_y $load_x $load_y]
+      set tap_distance [way_length $way]
+      if {$spare_driven && $tap_distance < $direct_reach * $dbu} {
+        continue
+      }
+      # Where an A0 net is extended, the first stretch is half as long as the
+      # others, since the A0 driver keeps its own loads too; behind a spare
+      # flop the first cell stands at the flop
+      set offset 0.0
+      if {!$spare_driven} {
+        set offset 0.5
+      } elseif {[string match *sdfxtp* [[[$driver getInst] getMaster] getName]]} {
+        set offset 1.0
+      }
+      set stretches [expr {max(1, int(ceil($tap_distance / $dbu / $buffer_reach + $offset)))}]
+      set count [expr {max(1, $stretches - 1)}]
+      set input $net
+      for {set index 1} {$index <= $count} {incr index} {
+        set share [expr {$stretches == 1 ? 0.0 : ($index - $offset) / ($stretches - $offset)}]
+        set input [spare_buffer $input {*}[way_point $way [expr {$tap_distance * $share}]] [derive::plain $name] $trial]
+      }
+      incr buffered
+      if {$trial} {
+        foreach iterm $members {
+          trial_connect $iterm $input
+        }
+        continue
+      }
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $input
+      }
+      puts [format "eco_b1: net %s, %.2f ns at %d of %d loads, %d buffers over %.0f um" \
+        [derive::plain $name] $worst [llength $members] [llength $loads] $count [expr {$tap_distance / double($dbu)}]]
+    }
+  }
+  return $buffered
+}
+
+
+# Moves by measured slack
+# The choice above sees distance only, not how much time A0's paths have
+# left.  A0 is timed on its own extraction, and each trial choice is wired
+# into the database: nets that a trial changes or creates get placement
+# estimates, every other net keeps A0's routed parasitics.  The timer's slack
+# at the delta's pins, at the A0 loads that move and at the A0 drivers that
+# gain spare loads is then that of the routed paths plus the trial's own
+# cells and wires, with the chains that the slew repair above lays on it.
+# Each instance in turn, the registers first and then by least slack, takes
+# the unused spare within reach that keeps the worst slack highest.
+set trial_tie 0.002
+set trial_comfort 1.0
+set trial_hold_floor 0.1
+set trial_passes 4
+
+# Routed timing of A0 at every scene
+proc read_a0_parasitics {} {
+  global a0_dir scenes
+  foreach {scene mode corner} $scenes {
+    set file $a0_dir/6_final.[expr {$corner eq "slow" ? "max" : "min"}].spef
+    if {![file exists $file]} {
+      error "eco_b1: A0's extraction $file is missing"
+    }
+    read_spef -corner $scene $file
+  }
+}
+
+proc timer_pin {name} {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    error "eco_b1: the timer has no pin $name"
+  }
+  return $pin
+}
+
+# Worst setup and hold slack over all scenes through a pin; a pin on no
+# constrained path gives inf
+proc pin_slacks {pin} {
+  set result {}
+  foreach property {slack_max slack_min} {
+    set value [get_property $pin $property]
+    lappend result [expr {[string is double -strict $value] && abs($value) < 1e6 ? $value : inf}]
+  }
+  return $result
+}
+
+# Trial wiring
+# Every pin that a trial moves keeps its A0 net in trial_original, and so
+# does each object whose dont_touch is lifted, so that everything goes back
+# before the edit.
+set trial_original [dict create]
+set trial_held [dict create]
+set trial_nets [dict create]
+
+proc trial_release {object} {
+  if {$object ne "NULL" && [$object isDoNotTouch]} {
+    $object setDoNotTouch 0
+    dict set ::trial_held $object 1
+  }
+}
+
+proc trial_connect {iterm net} {
+  if {![dict exists $::trial_original $iterm]} {
+    dict set ::trial_original $iterm [$iterm getNet]
+  }
+  set current [$iterm getNet]
+  if {$current eq $net} {
+    return
+  }
+  trial_release [$iterm getInst]
+  trial_release $current
+  trial_release $net
+  if {$current ne "NULL"} {
+    $iterm disconnect
+  }
+  if {$net ne "NULL"} {
+    $iterm connect $net
+  }
+}
+
+# Nets that the trials have changed, before and now
+proc trial_net_names {} {
+  set names {}
+  dict for {iterm original} $::trial_original {
+    foreach net [list $original [$iterm getNet]] {
+      if {$net ne "NULL"} {
+        lappend names [$net getName]
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+
+proc trial_net {name} {
+  if {![dict exists $::trial_nets $name]} {
+    dict set ::trial_nets $name [odb::dbNet_create $::block b1_trial_[regsub -all {[^A-Za-z0-9_]} $name _]]
+  }
+  return [dict get $::trial_nets $name]
+}
+
+# Database net of a delta net under the choice in ::chosen: an A0 net, the
+# net that the spare's output holds already (a spare flop's scan net), or a
+# trial net
+proc trial_db_net {name} {
+  global net_kind drivers chosen trial_original
+  if {[dict get $net_kind $name] eq "a0"} {
+    return [find_net $name]
+  }
+  lassign [dict get $drivers $name] driver pin
+  set iterm [[lindex [dict get $chosen $driver] 0] findITerm $pin]
+  set original [expr {[dict exists $trial_original $iterm] ? [dict get $trial_original $iterm] : [$iterm getNet]}]
+  if {$original ne "NULL"} {
+    return $original
+  }
+  return [trial_net $name]
+}
+
+# Wires the choice in ::chosen; pins that it no longer uses go back to A0's nets
+proc trial_apply {} {
+  global delta_instances chosen spare_flop moved_loads block trial_original
+  set wanted [dict create]
+  foreach instance $delta_instances {
+    lassign $instance name master pins
+    lassign [dict get $chosen $name] inst prefix
+    dict for {pin connection} $pins {
+      lassign $connection kind value
+      if {$master eq $spare_flop && $pin in {CLK SCD SCE}} {
+        continue
+      }
+      set iterm [$inst findITerm $pin]
+      switch $kind {
+        net {
+          dict set wanted $iterm [trial_db_net $value]
+        }
+        constant {
+          if {$value == 0} {
+            dict set wanted $iterm [$block findNet ${prefix}_tie_low]
+          } else {
+            set high [$block findNet ${prefix}_tie_high]
+            if {$high eq "NULL"} {
+              set high [trial_net ${prefix}_tie_high]
+              dict set wanted [[$block findInst ${prefix}_tie] findITerm HI] $high
+            }
+            dict set wanted $iterm $high
+          }
+        }
+      }
+    }
+  }
+  dict for {key entry} $moved_loads {
+    lassign $entry iterm port
+    dict set wanted $iterm [trial_db_net $port]
+  }
+  dict for {iterm original} $trial_original {
+    if {![dict exists $wanted $iterm]} {
+      trial_connect $iterm $original
+    }
+  }
+  dict for {iterm net} $wanted {
+    trial_connect $iterm $net
+  }
+}
+
+# Back to A0: every pin on its own net, trial nets gone, dont_touch as before
+proc trial_revert {} {
+  global trial_original trial_held trial_nets
+  dict for {iterm original} $trial_original {
+    trial_connect $iterm $original
+  }
+  set wrong 0
+  dict for {iterm original} $trial_original {
+    if {[$iterm getNet] ne $original} {
+      incr wrong
+    }
+  }
+  dict for {name net} $trial_nets {
+    if {[$net getITermCount] || [$net getBTermCount]} {
+      incr wrong
+    }
+    odb::dbNet_destroy $net
+  }
+  if {$wrong} {
+    error "eco_b1: $wrong pins or nets of the trials did not go back to A0"
+  }
+  dict for {object flag} $trial_held {
+    $object setDoNotTouch 1
+  }
+  set trial_original [dict create]
+  set trial_held [dict create]
+  set trial_nets [dict create]
+}
+
+# The choice in ::chosen wired, with the chains that the slew repair above
+# would lay on it; the spares in use follow the choice
+proc trial_wire {} {
+  global used buffer_cells buffers chosen
+  trial_apply
+  set saved [list $used $buffer_cells $buffers]
+  set used [dict create]
+  dict for {name spare} $chosen {
+    dict set used [[lindex $spare 0] getName] $name
+  }
+  buffer_slow_nets 1
+  lassign $saved used buffer_cells buffers
+}
+
+# Pins whose slack judges a choice: the delta's own pins, the loads that move
+# and the drivers of the A0 nets that the delta reads; hold is taken where
+# the delta starts new paths
+proc trial_pins {} {
+  global delta_instances chosen spare_flop a0_driver_pins load_pins
+  set setup_pins $a0_driver_pins
+  set hold_pins $load_pins
+  foreach instance $delta_instances {
+    lassign $instance name master pins
+    set spare_name [[lindex [dict get $chosen $name] 0] getName]
+    dict for {pin connection} $pins {
+      if {[lindex $connection 0] ne "net" || ($master eq $spare_flop && $pin in {CLK SCD SCE})} {
+        continue
+      }
+      set timer [timer_pin $spare_name/$pin]
+      lappend setup_pins $timer
+      lappend hold_pins $timer
+    }
+  }
+  return [list [concat $setup_pins $load_pins] $hold_pins]
+}
+
+# Worst setup slack, or hold slack less its floor, or the slew repair's
+# limit less the slew that a load of a changed net keeps after the chains,
+# where that is less; the sum of setup slack below a comfort margin; and the
+# pin of the worst.  Slew left over the repair's limit is taken as lost
+# slack, since it came out over the sign-off limits once routed: on release
+# 1.2's A0 a spare flop's output reached 0.11 pF against its 0.10 pF and
+# the next cell 1.66 ns.  An A0 load keeps its own routed slew as limit where
+# that is higher.
+proc measure_choice {names} {
+  global trial_comfort trial_hold_floor repair_slew block a0_slews
+  lassign [trial_pins] setup_pins hold_pins
+  set worst inf
+  set where ""
+  set comfort 0.0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [string match *_tie_* $name]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set key [pin_name $iterm]
+      set limit [expr {[dict exists $a0_slews $key] ? max($repair_slew, [dict get $a0_slews $key]) : $repair_slew}]
+      set slew [get_property [timer_pin $key] slew_max]
+      if {[string is double -strict $slew] && $slew > $limit && $limit - $slew < $worst} {
+        set worst [expr {$limit - $slew}]
+        set where "[pin_name $iterm] slew"
+      }
+    }
+  }
+  foreach pin $setup_pins {
+    set slack [lindex [pin_slacks $pin] 0]
+    if {$slack < $worst} {
+      set worst $slack
+      set where "[get_full_name $pin] setup"
+    }
+    set comfort [expr {$comfort + min($slack, $trial_comfort)}]
+  }
+  foreach pin $hold_pins {
+    set slack [lindex [pin_slacks $pin] 1]
+    if {$slack < $trial_hold_floor && $slack - $trial_hold_floor < $worst} {
+      set worst [expr {$slack - $trial_hold_floor}]
+      set where "[get_full_name $pin] hold"
+    }
+  }
+  return [list $worst $comfort $where]
+}
+
+# Whether a measured choice beats the best so far: worst slack, then the
+# sum, then the weighted half-perimeter
+proc measure_better {trial length best best_length} {
+  global trial_tie
+  lassign $trial worst comfort
+  lassign $best best_worst best_comfort
+  if {$worst > $best_worst + $trial_tie} {
+    return 1
+  }
+  if {$worst < $best_worst - $trial_tie} {
+    return 0
+  }
+  if {$comfort > $best_comfort + $trial_tie} {
+    return 1
+  }
+  if {$comfort < $best_comfort - $trial_tie} {
+    return 0
+  }
+  return [expr {$length < $best_length}]
+}
+
+proc weighted_length {name} {
+  global instance_nets net_weight
+  set length 0
+  foreach net [expr {[dict exists $instance_nets $name] ? [dict get $instance_nets $name] : {}}] {
+    incr length [expr {[dict get $net_weight $net] * [net_length $net]}]
+  }
+  return $length
+}
+
+# Spares within reach of an instance: the nearest unused ones of its master to
+# each point it connects to (A0 drivers, loads, chosen neighbours) and to
+# their mean, and its current one
+proc reach_spares {name master count} {
+  global anchors neighbours chosen spares used load_points
+  set points [expr {[dict exists $anchors $name] ? [dict get $anchors $name] : {}}]
+  if {[dict exists $load_points $name]} {
+    lappend points {*}[dict get $load_points $name]
+  }
+  if {[dict exists $neighbours $name]} {
+    foreach other [lsort -unique [dict get $neighbours $name]] {
+      lappend points [lrange [dict get $chosen $other] 2 3]
+    }
+  }
+  set x [expr {[tcl::mathop::+ 0.0 {*}[lmap point $points {lindex $point 0}]] / max(1, [llength $points])}]
+  set y [expr {[tcl::mathop::+ 0.0 {*}[lmap point $points {lindex $point 1}]] / max(1, [llength $points])}]
+  set free {}
+  foreach spare [dict get $spares $master] {
+    if {![dict exists $used [[lindex $spare 0] getName]]} {
+      lappend free $spare
+    }
+  }
+  set found [dict create [[lindex [dict get $chosen $name] 0] getName] [dict get $chosen $name]]
+  foreach point [concat [list [list $x $y]] $points] {
+    lassign $point point_x point_y
+    set ranked [lsort -real -index 0 [lmap spare $free {
+      list [expr {abs([lindex $spare 2] - $point_x) + abs([lindex $spare 3] - $point_y)}] $spare
+    }]]
+    foreach item [lrange $ranked 0 [expr {$count - 1}]] {
+      dict set found [[lindex $item 1 0] getName] [lindex $item 1]
+    }
+  }
+  return [lmap key [lsort [dict keys $found]] {dict get $found $key}]
+}
+
+proc improve_by_timing {} {
+  global delta_instances delta_roles chosen used spare_flop moved_loads net_kind block
+  global a0_driver_pins load_pins trial_passes load_points dbu a0_slews
+  read_a0_parasitics
+
+  # A0's routed slack at the pins that the delta drives or reads
+  set load_pins {}
+  dict for {key entry} $moved_loads {
+    set pin [timer_pin $key]
+    lappend load_pins $pin
+    lassign [pin_slacks $pin] setup hold
+    puts [format "eco_b1: A0 load %s of %s: routed setup slack %.3f ns, hold %.3f ns" $key [lindex $entry 1] $setup $hold]
+  }
+  set a0_driver_pins {}
   dict for {name kind} $net_kind {
     if {$kind ne "a0" || $name eq "core_clk"} {
       continue
     }
-    set net [find_net $name]
-    set arrival 0.0
-    foreach iterm [$net getITerms] {
+    foreach iterm [[find_net $name] getITerms] {
       if {[$iterm isOutputSignal]} {
-        set pin [get_pins -quiet [pin_name $iterm]]
-        if {[llength $pin]} {
-          set arrival [expr {max(0.0, [lindex [pin_times $pin] 0])}]
-        }
+        set pin [timer_pin [pin_name $iterm]]
+        lappend a0_driver_pins $pin
+        lassign [pin_slacks $pin] setup hold
+        puts [format "eco_b1: A0 driver %s of %s: routed setup slack %.3f ns, hold %.3f ns" [pin_name $iterm] $name $setup $hold]
       }
     }
-    foreach bterm [$net getBTerms] {
-      set port [get_ports -quiet [$bterm getName]]
-      if {[llength $port]} {
-        set arrival [expr {max(0.0, [lindex [pin_times $port] 0])}]
-      }
-    }
-    dict set input_arrival $name $arrival
   }
-  set load_required [dict create]
+
+  # Routed slew of the A0 loads on the nets that the delta changes
+  set a0_slews [dict create]
+  set a0_nets [lmap name [dict keys $net_kind] {find_net $name}]
   dict for {key entry} $moved_loads {
-    lassign $entry iterm output
-    set pin [get_pins -quiet $key]
-    set required inf
-    if {[llength $pin]} {
-      lassign [pin_times $pin] arrival slack
-      if {$arrival > -inf && $slack < inf} {
-        set required [expr {$arrival + $slack}]
-      }
-    }
-    dict lappend load_required $output $required
+    lappend a0_nets [[lindex $entry 0] getNet]
   }
-  # Gates in the order of their inputs; spare flops start paths
-  set estimate_order {}
-  set done [dict create]
-  set waiting $delta_instances
-  while {[llength $waiting]} {
-    set later {}
-    foreach instance $waiting {
-      lassign $instance name master pins
-      set ready 1
-      if {$master ne $spare_flop} {
-        dict for {pin connection} $pins {
-          lassign $connection kind value
-          if {$kind ne "net" || ![dict exists $drivers $value]} {
-            continue
-          }
-          lassign [dict get $drivers $value] driver driver_pin
-          if {$driver ne $name && $driver_pin ne "Q" && ![dict exists $done $driver]} {
-            set ready 0
-          }
-        }
-      }
-      if {$ready} {
-        lappend estimate_order $instance
-        dict set done $name 1
-      } else {
-        lappend later $instance
-      }
-    }
-    if {[llength $later] == [llength $waiting]} {
-      error "eco_b1: the delta's gates form a loop without a register"
-    }
-    set waiting $later
-  }
-}
-
-proc spare_clock_arrival {inst} {
-  global clock_arrivals
-  set name [$inst getName]
-  if {![dict exists $clock_arrivals $name]} {
-    set pin [get_pins -quiet $name/CLK]
-    set arrival [expr {[llength $pin] ? [get_property $pin arrival_max_rise] : 0.0}]
-    dict set clock_arrivals $name [expr {[string is double -strict $arrival] && abs($arrival) < 1e6 ? $arrival : 0.0}]
-  }
-  return [dict get $clock_arrivals $name]
-}
-
-# Worst estimated slack of the choice in ::chosen
-proc estimated_slack {} {
-  global estimate_order input_arrival load_required chosen spare_flop clock_period dbu drivers
-  global estimate_gate_delay estimate_flop_delay estimate_wire_delay estimate_flop_margin
-  set per_unit [expr {$estimate_wire_delay / 1000.0 / $dbu}]
-  set arrival [dict create]
-  dict for {name value} $input_arrival {
-    dict set arrival $name [expr {$value + $per_unit * [net_length $name]}]
-  }
-  foreach instance $estimate_order {
-    lassign $instance name master pins
-    if {$master eq $spare_flop} {
-      set net [lindex [dict get $pins Q] 1]
-      dict set arrival $net [expr {[spare_clock_arrival [lindex [dict get $chosen $name] 0]] + $estimate_flop_delay + \
-        $per_unit * [net_length $net]}]
-    }
-  }
-  foreach instance $estimate_order {
-    lassign $instance name master pins
-    if {$master eq $spare_flop} {
+  foreach net $a0_nets {
+    if {$net eq "NULL"} {
       continue
     }
-    set latest 0.0
-    set output ""
-    dict for {pin connection} $pins {
-      lassign $connection kind value
-      if {$kind ne "net"} {
-        continue
-      }
-      if {[dict exists $drivers $value] && [lindex [dict get $drivers $value] 0] eq $name} {
-        set output $value
-      } elseif {[dict exists $arrival $value]} {
-        set latest [expr {max($latest, [dict get $arrival $value])}]
-      }
-    }
-    dict set arrival $output [expr {$latest + $estimate_gate_delay + $per_unit * [net_length $output]}]
-  }
-  set worst inf
-  foreach instance $estimate_order {
-    lassign $instance name master pins
-    if {$master eq $spare_flop} {
-      set d [lindex [dict get $pins D] 1]
-      if {[dict exists $arrival $d]} {
-        set required [expr {[spare_clock_arrival [lindex [dict get $chosen $name] 0]] + $clock_period - $estimate_flop_margin}]
-        if {$required - [dict get $arrival $d] < $worst} {
-          set worst [expr {$required - [dict get $arrival $d]}]
-          set ::estimate_worst_end "$name/D"
-        }
+    foreach iterm [$net getITerms] {
+      set slew [get_property [timer_pin [pin_name $iterm]] slew_max]
+      if {[$iterm isInputSignal] && [string is double -strict $slew]} {
+        dict set a0_slews [pin_name $iterm] $slew
       }
     }
   }
-  dict for {output requireds} $load_required {
-    foreach required $requireds {
-      if {$required - [dict get $arrival $output] < $worst} {
-        set worst [expr {$required - [dict get $arrival $output]}]
-        set ::estimate_worst_end "loads of $output"
-      }
-    }
-  }
-  return $worst
-}
 
-# Moves by slack
-# Each instance in turn, those placed first too, moves to the unused spare of
-# its master that raises the worst estimated slack most, by 10 ps at least,
-# until no move gains; between moves of equal slack, the weighted
-# half-perimeter of the instance's nets decides.
-proc improve_by_slack {} {
-  global delta_instances chosen used spares instance_nets net_weight
-  slack_setup
-  set first [estimated_slack]
-  for {set pass 0} {$pass < 10} {incr pass} {
-    set gained 0
-    set now [estimated_slack]
+  trial_wire
+  set now [measure_choice [trial_net_names]]
+  set first $now
+  set evaluations 0
+  for {set pass 0} {$pass < $trial_passes} {incr pass} {
+    # Registers first, then the other instances, each by the least slack at its pins
+    set order {}
     foreach instance $delta_instances {
       lassign $instance name master pins
-      set nets [expr {[dict exists $instance_nets $name] ? [dict get $instance_nets $name] : {}}]
+      set spare_name [[lindex [dict get $chosen $name] 0] getName]
+      set least inf
+      dict for {pin connection} $pins {
+        if {[lindex $connection 0] eq "net" && !($master eq $spare_flop && $pin in {CLK SCD SCE})} {
+          set least [expr {min($least, [lindex [pin_slacks [timer_pin $spare_name/$pin]] 0])}]
+        }
+      }
+      lappend order [list [expr {$master eq $spare_flop ? 0 : 1}] $least $name $instance]
+    }
+    set order [lsort -index 2 $order]
+    set order [lsort -real -index 1 $order]
+    set order [lsort -integer -index 0 $order]
+    set gained 0
+    foreach item $order {
+      set instance [lindex $item 3]
+      lassign $instance name master pins
       set current [dict get $chosen $name]
       set best $current
-      set best_slack $now
-      set best_length 0
-      foreach net $nets {
-        incr best_length [expr {[dict get $net_weight $net] * [net_length $net]}]
-      }
-      foreach spare [dict get $spares $master] {
-        if {[dict exists $used [[lindex $spare 0] getName]]} {
+      set best_measure $now
+      set best_length [weighted_length $name]
+      foreach spare [reach_spares $name $master [expr {$master eq $spare_flop ? 8 : 4}]] {
+        if {$spare eq $current} {
           continue
         }
         dict set chosen $name $spare
-        set slack [estimated_slack]
-        if {$slack < $best_slack - 0.001 || $slack < $now - 0.001} {
-          continue
-        }
-        set length 0
-        foreach net $nets {
-          incr length [expr {[dict get $net_weight $net] * [net_length $net]}]
-        }
-        if {$slack >= $best_slack + 0.01 || $length < $best_length} {
+        trial_wire
+        set trial [measure_choice [trial_net_names]]
+        incr evaluations
+        set length [weighted_length $name]
+        if {[measure_better $trial $length $best_measure $best_length]} {
           set best $spare
-          set best_slack $slack
+          set best_measure $trial
           set best_length $length
         }
       }
       dict set chosen $name $best
+      trial_wire
       if {$best ne $current} {
         dict unset used [[lindex $current 0] getName]
         dict set used [[lindex $best 0] getName] $name
-        set now [estimated_slack]
         set gained 1
+        puts [format "eco_b1: %s moves from %s to %s: worst slack %.3f ns at %s" $name \
+          [[lindex $current 0] getName] [[lindex $best 0] getName] [lindex $best_measure 0] [lindex $best_measure 2]]
       }
+      set now [measure_choice [trial_net_names]]
     }
     if {!$gained} {
       break
     }
   }
-  puts [format "eco_b1: estimated worst slack of the delta's paths %.2f ns at that choice, %.2f ns at %s after %d passes of moves by slack" \
-    $first [estimated_slack] $::estimate_worst_end $pass]
+  puts [format "eco_b1: measured worst slack of the delta's pins %.3f ns at the nearest spares, %.3f ns at %s after %d passes and %d trials" \
+    [lindex $first 0] [lindex $now 0] [lindex $now 2] $pass $evaluations]
+  foreach instance $delta_instances {
+    lassign $instance name master pins
+    set spare_name [[lindex [dict get $chosen $name] 0] getName]
+    set least {inf inf}
+    dict for {pin connection} $pins {
+      if {[lindex $connection 0] eq "net" && !($master eq $spare_flop && $pin in {CLK SCD SCE})} {
+        lassign [pin_slacks [timer_pin $spare_name/$pin]] setup hold
+        set least [list [expr {min([lindex $least 0], $setup)}] [expr {min([lindex $least 1], $hold)}]]
+      }
+    }
+    puts [format "eco_b1: %s on %s (%s): setup %.3f ns, hold %.3f ns" $name $spare_name [dict get $delta_roles $name] {*}$least]
+  }
+  trial_revert
+  read_a0_parasitics
 }
 
 choose_spares
@@ -2521,7 +3005,7 @@ if {[llength $renamed]} {
   choose_spares
 }
 
-# State before the edit, for the checks at the end
+# State before the trials and the edit, for the checks at the end
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -2540,6 +3024,8 @@ set pins_before [dict create]
 foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
+
+improve_by_timing
 
 # Edit
 # Spare cells, their tie nets and some A0 cells are dont_touch, which forbids a
@@ -2652,240 +3138,9 @@ dict for {name net} $db_nets {
   lappend log_lines "net $name [$net getName]"
 }
 
-# Slew of the touched nets
-# A spare cell far from the loads it now drives, or an A0 cell far from the
-# spare cells it now feeds, can meet a long new wire.  Where a load on a
-# touched net sees more than this slew on placement estimates, a chain of
-# unused spare and2 cells, both inputs on the net before, takes over the
-# loads: every load of a net that a spare cell drives, and the spare inputs of
-# a net that an A0 cell drives, whose other loads stay as they are.  Loads
-# within buffer_reach of each other share a chain.  The way to them runs past
-# the nearer end of any SRAM in between and is cut into even stretches of at
-# most buffer_reach; where an A0 net is extended, the first stretch is half
-# as long, and behind a spare flop, whose output stage is small, the first
-# cell stands at the flop: with a first stretch of half length (188 um), the
-# kick flop's output drove 103 fF against its 102.5 fF limit at 1.509 ns of
-# slew in B1's sign-off (run r21).  A way shorter than one stretch gets one
-# cell at its start, except behind a spare cell where it is shorter than
-# direct_reach.  A cell goes only where an unused and2 lies within reach of
-# its point, since a chain that wandered between distant groups added 14 ns
-# to one path, and the chains' own nets are not buffered again.
-set repair_slew 1.0
-set buffer_reach 400.0
-set direct_reach 100.0
-set buffer_masters [list [dict get $derive::kinds and2]]
-set buffers 0
-set buffer_cells [dict create]
-
-# An unused spare and2 near a point, with its inputs on a net; returns its output net
-proc spare_buffer {input x y role} {
-  global spares used block buffer_masters buffers log_lines dbu
-  set best ""
-  set best_distance inf
-  foreach master $buffer_masters {
-    foreach spare [dict get $spares $master] {
-      lassign $spare inst prefix spare_x spare_y
-      set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-      if {![dict exists $used [$inst getName]] && $distance < $best_distance} {
-        set best $spare
-        set best_distance $distance
-        set buffer_master $master
-      }
-    }
-  }
-  if {$best eq "" || $best_distance > $::buffer_reach * $dbu} {
-    return $input
-  }
-  lassign $best inst prefix
-  set name b1_buffer[incr buffers]
-  dict set used [$inst getName] $name
-  dict set ::buffer_cells [$inst getName] 1
-  release $inst cells
-  set tie_net [$block findNet ${prefix}_tie_low]
-  release $tie_net nets
-  touch $tie_net
-  set output [odb::dbNet_create $block $name]
-  foreach pin {A B} {
-    [$inst findITerm $pin] disconnect
-    [$inst findITerm $pin] connect $input
-  }
-  [$inst findITerm X] connect $output
-  touch $input
-  touch $output
-  lappend log_lines "spare [$inst getName] $buffer_master $name buffer:$role A=[$input getName] B=[$input getName] X=$name"
-  return $output
-}
-
-# Way from a driver to its loads for a chain
-# Signals route on met1 to met4 only, so where an SRAM lies across the straight
-# way, the way runs past the macro's nearer end; a chain laid straight over
-# an SRAM row found no spares there and left 1,000 um stretches.
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $sram_master} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-set macro_clearance [expr {20 * $dbu}]
-
-proc chain_way {from_x from_y to_x to_y} {
-  global macro_boxes macro_clearance
-  set x_min [expr {min($from_x, $to_x)}]
-  set x_max [expr {max($from_x, $to_x)}]
-  set y_min [expr {min($from_y, $to_y)}]
-  set y_max [expr {max($from_y, $to_y)}]
-  foreach box $macro_boxes {
-    lassign $box low_x low_y high_x high_y
-    if {$low_x <= $x_max && $high_x >= $x_min && $low_y > $y_min && $high_y < $y_max} {
-      set left [expr {$low_x - $macro_clearance}]
-      set right [expr {$high_x + $macro_clearance}]
-      set side [expr {abs($from_x - $left) + abs($to_x - $left) <= abs($from_x - $right) + abs($to_x - $right) ? $left : $right}]
-      return [list $from_x $from_y $side $from_y $side $to_y $to_x $to_y]
-    }
-    if {$low_y <= $y_max && $high_y >= $y_min && $low_x > $x_min && $high_x < $x_max} {
-      set below [expr {$low_y - $macro_clearance}]
-      set above [expr {$high_y + $macro_clearance}]
-      set side [expr {abs($from_y - $below) + abs($to_y - $below) <= abs($from_y - $above) + abs($to_y - $above) ? $below : $above}]
-      return [list $from_x $from_y $from_x $side $to_x $side $to_x $to_y]
-    }
-  }
-  return [list $from_x $from_y $to_x $to_y]
-}
-
-# Point at a distance along a way
-proc way_point {way distance} {
-  foreach {x0 y0} [lrange $way 0 1] break
-  foreach {x1 y1} [lrange $way 2 end] {
-    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    if {$distance <= $length && $length > 0} {
-      set share [expr {$distance / double($length)}]
-      return [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
-    }
-    set distance [expr {$distance - $length}]
-    set x0 $x1
-    set y0 $y1
-  }
-  return [list $x0 $y0]
-}
-
-proc way_length {way} {
-  set length 0
-  foreach {x0 y0} [lrange $way 0 1] break
-  foreach {x1 y1} [lrange $way 2 end] {
-    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
-    set x0 $x1
-    set y0 $y1
-  }
-  return $length
-}
-
-proc buffer_slow_nets {} {
-  global block touched used repair_slew buffer_reach direct_reach dbu buffer_cells
-  estimate_parasitics -placement
-  set buffered 0
-  foreach name [lsort [dict keys $touched]] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [string match *_tie_* $name]} {
-      continue
-    }
-    set spare_driven 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [dict exists $used [[$iterm getInst] getName]]} {
-        set spare_driven [expr {![dict exists $buffer_cells [[$iterm getInst] getName]]}]
-        set driver $iterm
-      }
-    }
-    set loads {}
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {SCD SCE}} {
-        continue
-      }
-      if {$spare_driven || ([dict exists $used [$inst getName]] && ![dict exists $buffer_cells [$inst getName]])} {
-        lappend loads $iterm
-        set pin [get_pins -quiet [pin_name $iterm]]
-        if {[llength $pin]} {
-          set worst [expr {max($worst, [get_property $pin slew_max])}]
-        }
-      }
-    }
-    if {![llength $loads] || $worst <= $repair_slew} {
-      continue
-    }
-    # Loads far apart get a chain each
-    set clusters {}
-    foreach iterm $loads {
-      lassign [center [$iterm getInst]] pin_x pin_y
-      set placed 0
-      for {set index 0} {$index < [llength $clusters]} {incr index} {
-        lassign [lindex $clusters $index] seed_x seed_y members
-        if {abs($pin_x - $seed_x) + abs($pin_y - $seed_y) <= $buffer_reach * $dbu} {
-          lset clusters $index 2 [concat $members [list $iterm]]
-          set placed 1
-          break
-        }
-      }
-      if {!$placed} {
-        lappend clusters [list $pin_x $pin_y [list $iterm]]
-      }
-    }
-    foreach cluster $clusters {
-      set members [lindex $cluster 2]
-      set load_x 0.0
-      set load_y 0.0
-      foreach iterm $members {
-        lassign [center [$iterm getInst]] pin_x pin_y
-        set load_x [expr {$load_x + $pin_x / double([llength $members])}]
-        set load_y [expr {$load_y + $pin_y / double([llength $members])}]
-      }
-      set tap_distance inf
-      foreach iterm [$net getITerms] {
-        if {[lsearch -exact $loads $iterm] >= 0 || ($spare_driven && $iterm ne $driver)} {
-          continue
-        }
-        lassign [center [$iterm getInst]] pin_x pin_y
-        if {abs($pin_x - $load_x) + abs($pin_y - $load_y) < $tap_distance} {
-          set tap_distance [expr {abs($pin_x - $load_x) + abs($pin_y - $load_y)}]
-          set tap_x $pin_x
-          set tap_y $pin_y
-        }
-      }
-      set way [chain_way $tap_x $tap_y $load_x $load_y]
-      set tap_distance [way_length $way]
-      if {$spare_driven && $tap_distance < $direct_reach * $dbu} {
-        continue
-      }
-      # Where an A0 net is extended, the first stretch is half as long as the
-      # others, since the A0 driver keeps its own loads too; behind a spare
-      # flop the first cell stands at the flop
-      set offset 0.0
-      if {!$spare_driven} {
-        set offset 0.5
-      } elseif {[string match *sdfxtp* [[[$driver getInst] getMaster] getName]]} {
-        set offset 1.0
-      }
-      set stretches [expr {max(1, int(ceil($tap_distance / $dbu / $buffer_reach + $offset)))}]
-      set count [expr {max(1, $stretches - 1)}]
-      set input $net
-      for {set index 1} {$index <= $count} {incr index} {
-        set share [expr {$stretches == 1 ? 0.0 : ($index - $offset) / ($stretches - $offset)}]
-        set input [spare_buffer $input {*}[way_point $way [expr {$tap_distance * $share}]] [derive::plain $name]]
-      }
-      foreach iterm $members {
-        $iterm disconnect
-        $iterm connect $input
-      }
-      incr buffered
-      puts [format "eco_b1: net %s, %.2f ns at %d of %d loads, %d buffers over %.0f um" \
-        [derive::plain $name] $worst [llength $members] [llength $loads] $count [expr {$tap_distance / double($dbu)}]]
-    }
-  }
-  return $buffered
-}
-
 buffer_slow_nets
+set edited_slack [measure_choice [lsort [dict keys $touched]]]
+puts [format "eco_b1: measured worst slack of the delta's pins after the edit %.3f ns at %s" [lindex $edited_slack 0] [lindex $edited_slack 2]]
 
 # Function of the edited database
 # It is modelled again and simulated against B1 on new values, with each spare
