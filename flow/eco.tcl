@@ -49,6 +49,62 @@ proc limit_line {label} {
   return [list $line $total]
 }
 
+# Input pins that repair leaves over their slew limit
+# A wire that the router took on a long detour round a crowded channel mouth
+# kept its load over the limit through five rounds (r23's trial B and its
+# release run: a buf_12 driving a buf_2 through 2,458 um of wire for a
+# 220 um span, 1.504 ns at sign-off).  Buffers halfway along took detours of
+# their own, so the pin gets a buffer beside the driver instead, whose wire
+# to the pin is routed twice as wide at twice the spacing, at half the
+# resistance.
+set slew_mend_buffer sky130_fd_sc_hd__buf_8
+create_ndr -name slew_mend_wide -width {met1:met4 *2} -spacing {met1:met4 *2}
+proc mend_slews {} {
+  global scenes block slew_mend_buffer
+  set done {}
+  release_case_ports
+  foreach {scene mode corner} $scenes {
+    tee -variable text -quiet [list report_check_types -max_slew -violators -scenes $scene]
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+      if {[dict exists $done $pin]} {
+        continue
+      }
+      dict set done $pin 1
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        puts "eco: slew mend: $pin is no cell pin, left to repair"
+        continue
+      }
+      set load [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+      if {$load eq "NULL" || ![$load isInputSignal] || [$load getNet] eq "NULL"} {
+        puts "eco: slew mend: $pin is no input on a net, left to repair"
+        continue
+      }
+      set driver ""
+      foreach iterm [[$load getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq ""} {
+        puts "eco: slew mend: $pin has no cell driver, left to repair"
+        continue
+      }
+      lassign [$driver getAvgXY] found x y
+      set dbu [$block getDbUnitsPerMicron]
+      set buffer [insert_buffer -buffer_cell $slew_mend_buffer -load_pins [get_pins $pin] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name slew_mend -net_name slew_mend_net]
+      set net [[$block findInst [get_full_name $buffer]] findITerm X]
+      assign_ndr -ndr slew_mend_wide -net [[$net getNet] getName]
+      puts [format "eco: slew mend: %s gets a %s beside its driver and a wide wire %s" $pin $slew_mend_buffer \
+        [[$net getNet] getName]]
+    }
+  }
+  hold_case_ports
+  return [dict size $done]
+}
+
 # Worst setup and hold slack over every scene
 proc worst_scene_slack {} {
   global scenes
@@ -345,6 +401,7 @@ for {set round 1} {$round <= $eco_rounds && ($violations > 0 || $slack < 0.0)} {
   release_case_ports
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   hold_case_ports
+  mend_slews
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $route_hold_margin
 
