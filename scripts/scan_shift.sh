@@ -65,11 +65,12 @@ awk -v out="$work/chains.txt" '
         exit bad
     }' "$report" > "$work/report_check.txt" || fail "$report: $(paste -sd ';' "$work/report_check.txt")"
 
-# Each chain's ends must be instances of this netlist, so that report and netlist belong together
+# Each chain's ends must be instances of this netlist, so that report and netlist belong together;
+# synthesis writes escaped names, the spare cells have plain ones
 plusargs=()
 while read -r chain length first last crossing; do
     for flop in "$first" "$last"; do
-        grep -q -F " \\$flop " "$netlist" || fail "chain $chain: $flop of the report is not in $netlist"
+        grep -q -F -e " \\$flop " -e " $flop " "$netlist" || fail "chain $chain: $flop of the report is not in $netlist"
     done
     plusargs+=("+length$chain=$length")
 
