@@ -374,8 +374,12 @@ review of the same kind, which added the findings R3-2 to R3-12.
        not taken (r21); 32 groups added beside the 177 gave 96.8 um, and the
        balance ended with 1.24 ns of skew (r22's trial); with a damped
        balance that placement met every clock target, and B1's ECO then
-       missed setup by 0.160 to 0.703 ns (r23)
-     - not covered
+       missed setup by 0.160 to 0.703 ns (r23). Closed in release 1.3: the
+       spare placer adds groups beside the row points farther than 89 um
+       from all groups, the floorplan check measures the reach to each cell
+       type (``check-spares-fails`` shows it failing), the clock balance is
+       damped, and B1 chooses its spares by A0's routed timing
+     - run r27, floorplan check (reach by type)
 
 Study for the 55% outline
 =========================
@@ -417,8 +421,11 @@ the fixes say, and the study now gives the plan that was run.
      - the field's vertical traffic gets the east channel (40 um, 30 um of
        rows) beside the packet unit, and the column channels keep only their
        halos' tracks; the study's track figures are marked as counted from
-       pitches until the run measures them
-     - run r24, global route overflow by region
+       pitches until the run measures them. The fix did not hold: the
+       placer kept the traffic in the field, which overflowed along the
+       closed middle seam (r24), then along the closed orbit seam (r25, r26)
+     - runs r24 to r26, global route overflow by region; open (the die stays
+       at release 1.2's outline)
    * - R6-4
      - The density budget added to 54.6%, not 55.1%, took a strip figure that
        no derivation gives (the normalizer's 45k back in the strip gives

@@ -2,6 +2,80 @@
 Helmsdale-HTP core: the releases
 ================================
 
+Release 1.3
+===========
+
+Release 1.3 is the commit tagged ``v1.3``; both revisions were built and
+judged from a clean checkout in run r27 (3ec13a4), and the commits after it
+change only documents. It keeps release 1.2's outline, floorplan and RTL:
+the study for the 55% outline (specification, Floorplan) planned three
+floorplans at that outline, r24 to r26, and none routed. Its A0 is new: 32
+spare groups more, so that every row point lies within 96.8 um of a spare
+cell of each type (design-review finding R5-11), a damped clock balance
+that converged in four rounds on this placement, and an ECO mend for a pin
+that repair left over its slew limit. Its B1 is rebuilt on that A0 by an ECO
+stage that chooses spares by trial on A0's routed timing. Each mode's
+constraints are handed off per corner, readable without the sign-off
+command's helper.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Result of the sign-off command
+     - Open groups
+   * - A0 (``htp_core``)
+     - SIGNOFF OPEN, 28 groups passed (r27)
+     - goals: die area 5,275,422 um2 against the 5,085,000 um2 goal
+   * - B1 (``htp_core_b1``)
+     - SIGNOFF OPEN, 29 groups passed, ``frozen`` among them (r27)
+     - goals: the same die area
+
+Neither revision is signed off: only SIGNOFF PASS would sign one off.
+Figures of r27:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A0
+     - B1
+   * - setup slack at ss 1.60 V 100 C
+     - +0.145 ns
+     - +0.139 ns
+   * - hold slack at ff 1.95 V −40 C
+     - +0.064 ns
+     - +0.064 ns
+   * - ``core_clk`` insertion and skew, ss
+     - 5.197 to 5.465 ns, 0.268 ns (targets 5.5, 0.30)
+     - as A0
+   * - ``core_clk`` insertion and skew, ff
+     - 1.899 to 2.035 ns, 0.136 ns (targets 2.3, 0.15)
+     - as A0
+   * - power on the workload at tt
+     - 218.9 mW
+     - 218.9 mW
+   * - static IR drop
+     - 0.27% (4.9 mV)
+     - 0.27% (4.9 mV)
+   * - spare cells
+     - 2,508 in 209 groups, reach by type 96.8 um
+     - 38 used (2 flops, 23 gates, 13 buffers)
+   * - B1 against A0, layer XOR through li1
+     - —
+     - every XOR of 35 layers empty
+
+Both routed netlists were proved equal to their RTL. For the chip, the
+hand-off set now carries ``htp_core.MODE.CORNER.sdc`` for each mode and
+corner in place of the two project SDCs (``doc/integration.rst``); pins,
+outline, power grid and timing budgets are unchanged, and ``core_clk``'s mean
+insertion is 5.37 ns at ss and 1.97 ns at ff (5.35 and 1.96 in release 1.2).
+
+Still open: the die-area goal and the utilization target (six floorplans,
+r08 to r10 and r24 to r26), mutant 20, the SRAMs' typical-only timing and
+power views, and the equivalence proofs' settings as release 1.0 lists
+them.
+
 Release 1.2
 ===========
 

@@ -472,8 +472,13 @@ and read in the session, where the row has room beside the cell; where that
 does not reach, it gets one more delay cell, or loses the one next to its
 input, or a larger size of its own cell or of the region driver or gate
 ahead of it where the row has room, and the next round's extraction judges
-the change. The last round makes only the changes of kind, whose reading
-holds. The target is the latest branch without delay cells, and at most
+the change. Where taking a late branch's last delay cell out would make it
+early by more than it is late, the cell takes the kind whose delay comes
+nearest to its own less the lateness instead, so that no branch swings
+between two states a round apart. The rounds stop once the routed reading
+lies 0.02 ns inside the insertion limits and 0.02 ns (ss) and 0.01 ns (ff)
+inside the skew limits, the allowance that the final stage takes. The last
+round makes only the changes of kind, whose reading holds. The target is the latest branch without delay cells, and at most
 5.40 ns at ss, 0.10 ns inside the insertion target: a branch may miss it by
 its aim of 0.06 ns, its pins spread by about 0.02 ns, and the final stage
 moved the latest pin by 14 ps in run r20.
@@ -502,7 +507,12 @@ within 1.25 mm through the root, one trunk buffer and two leaf levels.
      - 0.30 ns
      - 2.3 ns
      - 0.15 ns
-   * - ``core_clk`` in A0 (r21)
+   * - ``core_clk`` in A0 of release 1.3 (r27)
+     - 5.197 to 5.465 ns
+     - 0.268 ns
+     - 1.899 to 2.035 ns
+     - 0.136 ns
+   * - ``core_clk`` in A0 of release 1.2 (r21)
      - 5.226 to 5.469 ns
      - 0.243 ns
      - 1.900 to 2.016 ns
@@ -517,7 +527,12 @@ within 1.25 mm through the root, one trunk buffer and two leaf levels.
      - 0.30 ns
      - 1.0 ns
      - 0.15 ns
-   * - ``link_clk`` in A0 (r21)
+   * - ``link_clk`` in A0 of release 1.3 (r27)
+     - 1.737 to 1.871 ns
+     - 0.134 ns
+     - 0.648 to 0.693 ns
+     - 0.046 ns
+   * - ``link_clk`` in A0 of release 1.2 (r21)
      - 1.749 to 1.805 ns
      - 0.057 ns
      - 0.655 to 0.679 ns
@@ -530,11 +545,15 @@ targets). Up to r18 the check used the router's own extraction, which on a
 routed layout of the trunk (r19) read the clock gates' region nets up to
 0.28 ns earlier at ss than sign-off's extraction (0.13 ns on average over
 138 branches), so the figures of r13 to r18 lean early by up to that much.
-In A0 of release 1.2 both clocks meet all eight targets (r21). The balance
-is a weakness of the flow: on two trial placements with more spare groups
-it swung a strip tap between two states a round apart, one delay cell in
-and one out, and ended with 1.24 and 1.33 ns of skew at ss (runs r21 and
-r22), so a change of placement needs the balance checked again.
+In A0 of releases 1.2 and 1.3 both clocks meet all eight targets (r21,
+r27). The undamped balance of release 1.2 swung a strip tap between two
+states a round apart on two trial placements with more spare groups, and
+ended with 1.24 and 1.33 ns of skew at ss (the trials of runs r21 and r22).
+The damped balance of release 1.3 converged on both placements it was run
+on: in two rounds on release 1.2's placement (r23, trial A: 5.243 to 5.478
+ns, 0.235 ns) and in four on release 1.3's, with its 32 added spare groups
+(r23's trial B and r27: 5.200 to 5.471 ns and 0.271 ns on the ECO stage's
+extraction, each round's spread 0.405, 0.369, 0.297, 0.261 and 0.271 ns).
 
 The stock tree of releases 1.0 and 1.1 missed every ``core_clk`` target
 (r13): the builder reached the equalizer's registers through sixteen buffer
@@ -967,8 +986,15 @@ densely as a 150 um grid would: no point of a row lies farther than 106 um
 (half the grid's diagonal) from a group. Grid points that fall on a macro or
 its halo are replaced by points on the middle lines of the channels, and
 further groups are added beside any row point still out of reach, such as the
-corners next to the keep-out. The floorplan check measures the distance from
-every row point, taken every 5 um, to the nearest group's centre.
+corners next to the keep-out. A type that a group holds once may stand at the
+group's corner, and legalization spreads groups in narrow channels, so the
+reach that counts is to the nearest cell of each type: the spare placer then
+adds groups beside the row points that lie farther than the radius less a
+group's half diagonal (89 um) from all groups. The floorplan check measures
+the distance from every row point, taken every 5 um, to the nearest group's
+centre and to the nearest spare cell of each type, and fails above 106.1 um;
+``make check-spares-fails`` shows it failing with the channel groups' and2_2
+cells moved away.
 
 Timing budget
 =============
@@ -1025,10 +1051,15 @@ buffer its long new nets, the first behind a spare flop at the flop (run
 r22). The ECO stage places each new register
 beside the A0 nets that its next state reads, each cell that drives A0 loads
 beside those loads and each gate between the two beside both, then moves
-spares wherever an estimate of the change's paths gains slack
-(``flow/eco_b1.tcl``); on r20's A0 the spare choice by wire length alone
-left the framing-error flop 1,000 um from its set logic and B1 0.808 ns
-short at ss. The kick flop
+spares by A0's routed timing (``flow/eco_b1.tcl``): it reads A0's
+extraction, wires each candidate spare in trial with its buffer chain, times
+the changed nets on estimates and every other net on A0's parasitics, and
+keeps the choice with the best setup at the change's pins and at the A0
+loads and drivers it touches, registers first, then the other cells by least
+slack. An estimate of slack from wire length and gate delays, which it
+replaced, ranked the choices wrongly on an A0 with more spare groups (r23).
+On r20's A0 the spare choice by wire length alone left the framing-error
+flop 1,000 um from its set logic and B1 0.808 ns short at ss. The kick flop
 (``u_orbit.kick_turn``) is loaded from the header's kick bit when the first
 beat of a turn's first window is in the orbit unit's first stage, at the same
 edge as ``orbit_we`` for that beat. One AND gate then blocks ``orbit_we``

@@ -214,8 +214,10 @@ The project's own checks
      - ``out_valid`` without its reset
    * - ``make check-floorplan``
      - utilization by the plan's definition, keep-out, pin sides, macro
-       arrangement, spare groups, chains, routing layers
-     - a macro turned
+       arrangement, spare groups and the reach to each spare cell type,
+       chains, routing layers
+     - a macro turned; the channel groups' and2_2 cells moved away
+       (``make check-spares-fails``)
    * - ``make check-layout``, ``make check-b1-layout``
      - placement, supplies, unrouted nets, unmatched constraints,
        unconstrained endpoints, router DRC, limits and negative slack, unless
@@ -235,6 +237,18 @@ The project's own checks
      - every row within reach of a spare group, and the spare cells that B1
        uses, in ``doc/spare_map.rst``
      - a reach of 1 um
+   * - ``make b1-trial-fails``
+     - B1's ECO trial wiring on A0's database undoes a clean trial
+     - a pin left on a trial net; an A0 folder without its extraction
+   * - ``make check-handoff-sdc``, ``make check-handoff-sdc-b1``
+     - each mode's hand-off constraints at each corner load alone and give
+       the project constraints' port, group and design slacks within 1 ps
+     - an input delay 0.1 ns late; the sign-off helper sourced; an output
+       hold delay dropped (``make check-handoff-sdc-fails``)
+   * - ``make channel-study``
+     - pins, passing nets, tracks and cells by floorplan region of a routed
+       layout, every region and section present
+     - a field with one macro removed (``make channel-study-fails``)
    * - ``make check-clock``
      - insertion and skew of both clocks at ss and ff, gated and free
        branches and SRAM clock pins, against the specification's targets

@@ -307,5 +307,19 @@ of macros, halos and keep-out.
      - as r24
      - 56.0%
 
-``runs/signoff.csv`` holds the main figures of both revisions from r22,
+   * - `r27 <r27.rst>`_
+     - 3ec13a4, release run (release 1.3)
+     - release 1.2's floorplan with 32 more spare groups (reach by type
+       96.8 um), damped balance (four rounds), slew mend; B1 by routed
+       timing: both revisions SIGNOFF OPEN (goals only)
+     - +0.145 / +1.825 (A0), +0.139 (B1)
+     - 0
+     - +0.064 (ff)
+     - as r19
+     - 0 (router)
+     - 54,725 logic cells, 4,072 clock cells; 2,508 spare cells in 209
+       groups, B1 38 used
+     - 47.6%
+
+``runs/signoff.csv`` holds the main figures of both revisions from r27,
 written by the sign-off command's ``--record`` option.
