@@ -38,7 +38,7 @@ layout, A0's to ``build/handoff/`` and B1's to ``build/handoff/b1/``:
        each loads in a session of its own without any other file and gives
        the same port, group and design slacks as the project's constraints
        within 1 ps (``check-handoff-sdc``; ``check-handoff-sdc-fails`` shows
-       the check failing on a late input delay, a sourced helper and a
+       the check failing on a late input delay, a sourced budget script and a
        dropped output delay)
    * - ``htp_core.equivalence.rpt``
      - the proof that the routed netlist equals the revision's RTL

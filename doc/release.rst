@@ -16,7 +16,7 @@ that converged in four rounds on this placement, and an ECO mend for a pin
 that repair left over its slew limit. Its B1 is rebuilt on that A0 by an ECO
 stage that chooses spares by trial on A0's routed timing. Each mode's
 constraints are handed off per corner, readable without the sign-off
-command's helper.
+command's budget script (``/opt/signoff/sdc.tcl``).
 
 .. list-table::
    :header-rows: 1

@@ -243,7 +243,7 @@ The project's own checks
    * - ``make check-handoff-sdc``, ``make check-handoff-sdc-b1``
      - each mode's hand-off constraints at each corner load alone and give
        the project constraints' port, group and design slacks within 1 ps
-     - an input delay 0.1 ns late; the sign-off helper sourced; an output
+     - an input delay 0.1 ns late; the sign-off budget script sourced; an output
        hold delay dropped (``make check-handoff-sdc-fails``)
    * - ``make channel-study``
      - pins, passing nets, tracks and cells by floorplan region of a routed

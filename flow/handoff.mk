@@ -77,16 +77,16 @@ check-handoff-sdc: $(call handoff_sdcs,$(FLOW)) $(call handoff_references,$(FLOW
 $(HANDOFF)/htp_core.lef: $(call handoff_sdcs,$(FLOW))
 
 # The same check must fail on copies of the functional slow file with the west input budget 0.1 ns late, with the
-# helper sourced again, and with the output hold delays left out
+# budget script sourced again, and with the output hold delays left out
 HANDOFF_SDC_BAD := $(FLOW)/handoff_sdc/fails
 HANDOFF_SDC_GOOD := $(FLOW)/handoff_sdc/htp_core.func.ss_100C_1v60.sdc
 check-handoff-sdc-fails: $(call handoff_sdcs,$(FLOW)) $(call handoff_references,$(FLOW))
 	@mkdir -p $(HANDOFF_SDC_BAD)
 	@awk '/^set_input_delay .* -max .*in_valid/ { for (i = 1; i < NF; i++) if ($$i == "-max") $$(i + 1) = sprintf("%.4f", $$(i + 1) + 0.1) } 1' \
 	  $(HANDOFF_SDC_GOOD) > $(HANDOFF_SDC_BAD)/input_late.sdc
-	@sed '/^# Functional mode/a source /opt/signoff/sdc.tcl' $(HANDOFF_SDC_GOOD) > $(HANDOFF_SDC_BAD)/helper_sourced.sdc
+	@sed '/^# Functional mode/a source /opt/signoff/sdc.tcl' $(HANDOFF_SDC_GOOD) > $(HANDOFF_SDC_BAD)/script_sourced.sdc
 	@sed '/^set_output_delay .* -min /d' $(HANDOFF_SDC_GOOD) > $(HANDOFF_SDC_BAD)/output_hold_dropped.sdc
-	@for name in input_late helper_sourced output_hold_dropped; do \
+	@for name in input_late script_sourced output_hold_dropped; do \
 	  if cmp -s $(HANDOFF_SDC_BAD)/$$name.sdc $(HANDOFF_SDC_GOOD); then echo "the bad case $$name changed nothing"; exit 1; fi; \
 	  rm -f $(HANDOFF_SDC_BAD)/$$name.check.txt; \
 	  if $(call handoff_check,$(FLOW),func,slow,$(HANDOFF_SDC_BAD)/$$name.sdc); then \
@@ -95,8 +95,8 @@ check-handoff-sdc-fails: $(call handoff_sdcs,$(FLOW)) $(call handoff_references,
 	done
 	@grep -E "^FAIL setup from_port in_valid .* differs by -0\.(099|100)" $(HANDOFF_SDC_BAD)/input_late.check.txt
 	@grep "^FAIL setup inputs_to_core_clk " $(HANDOFF_SDC_BAD)/input_late.check.txt
-	@grep "^FAIL helper named in the file" $(HANDOFF_SDC_BAD)/helper_sourced.check.txt
-	@grep "^FAIL load: .*sources /opt/signoff" $(HANDOFF_SDC_BAD)/helper_sourced.check.txt
+	@grep "^FAIL budget script named in the file" $(HANDOFF_SDC_BAD)/script_sourced.check.txt
+	@grep "^FAIL load: .*sources /opt/signoff" $(HANDOFF_SDC_BAD)/script_sourced.check.txt
 	@grep "^FAIL hold link_clk_to_outputs none reference " $(HANDOFF_SDC_BAD)/output_hold_dropped.check.txt
 	@grep "^FAIL hold to_port out_valid none reference " $(HANDOFF_SDC_BAD)/output_hold_dropped.check.txt
 

@@ -1,4 +1,4 @@
-# Port timing of one mode and corner as sign-off times it, with the project SDC and its budget helper (the
+# Port timing of one mode and corner as sign-off times it, with the project SDC and its budget script (the
 # reference) or with a hand-off SDC alone, which must match the reference
 
 source flow/settings.tcl
@@ -9,7 +9,7 @@ set reference $::env(HANDOFF_CHECK_REFERENCE)
 set handoff [setting_from_env HANDOFF_CHECK_SDC ""]
 set tolerance 0.001
 
-# The hand-off file may not lean on the helper
+# The hand-off file may not lean on the budget script
 if {$handoff ne ""} {
   set channel [open $handoff]
   set text [read $channel]
@@ -153,7 +153,7 @@ proc result {verdict text} {
   }
 }
 if {[llength $leaks]} {
-  result FAIL "helper named in the file: [lsort -unique $leaks]"
+  result FAIL "budget script named in the file: [lsort -unique $leaks]"
 }
 if {$load_error} {
   result FAIL "load: $load_message"
