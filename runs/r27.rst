@@ -152,4 +152,7 @@ CI
 
 ``make ci`` on a clean clone with an empty HOME passed on 3ec13a4 in 31 min
 37 s with this release run beside it on the machine (ca97085 had stopped at
-the scan-shift check, as the release run did). CIALONE
+the scan-shift check, as the release run did). On 3ec13a4 again, with ``make views`` of
+this build beside it, it passed in 36 min 10 s. Neither figure is CI alone,
+and both lie over the 30 minutes that CI is meant to stay within (release
+1.2: 24 minutes alone).
