@@ -147,6 +147,14 @@ B1's worst setup path is A0's (``u_equalizer.g_level[8]...stored[62]`` to
 the same die-area goal. ``runs/signoff.csv`` holds both revisions' figures
 of this run.
 
+Hand-off
+========
+
+``make views`` on this build (after the sign-off runs) wrote both
+revisions' hand-off sets; each of the eight hand-off SDCs (A0 and B1, two
+modes, two corners) loaded alone and matched the project SDC's port, group
+and design slacks: 318 items checked in each, 0 failed.
+
 CI
 ==
 
