@@ -473,3 +473,93 @@ the fixes say, and the study now gives the plan that was run.
      - every figure of the plan is read back from the run's placement and
        global route and recorded against the budget
      - run r24 record
+
+Field buses by macro row
+========================
+
+The study of row ports in the specification (Floorplan, Field buses by macro
+row) had an independent review, apart from its writing, against the
+requirements, the specification, the working copy's RTL and flow, and r29's
+placement; its findings are numbered R7-1 to R7-8. They came after r29 and
+decided r30 and the end of the attempts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R7-1
+     - Nothing holds the units' logic in the strip: r29 placed the orbit
+       unit's stage flops in row channel 1 at x 1,750 to 2,250 um, the
+       stream's queue in the south band and row 0's return register in the
+       north channel, so 126, 250, 206 and 188 nets a macro row must cross
+       the rows through the seams and the east edge, about 139 tracks less
+       38 for the macros' side pins
+     - blocking
+     - regions that hold every row register at its channel's west mouth
+       (r30); holding all the units' logic in the strip runs into R7-2
+     - runs r29 and r30, global route; open, the outline stays
+   * - R7-2
+     - The density budget credits the row channels with 42%, but what the
+       plan puts there comes to 12 to 13%; with the units' logic in the strip
+       the strip reaches about 75% (542,000 of 717,000 um2), past the 66.7%
+       that has routed
+     - blocking
+     - none within the outline: the die stays at release 1.2's, and the
+       study says what limits it
+     - runs r29 and r30; open, listed in ``signoff/pending``
+   * - R7-3
+     - The south band's west end carries 257 nets against about 240 tracks,
+       99 of them the packet unit's register reads from the configuration
+       registers in the strip into its queue in the band
+     - should fix
+     - register the read value in the strip and send one word with its
+       valid bit into the band (about 33 nets)
+     - not run: no attempt was left
+   * - R7-4
+     - The mouth count allows 8 nets for clock, reset and scan; the scan
+       chains and the scan-enable tree take 20, 23 and 10 at the row
+       channels' mouths and 46 at the south band
+     - should fix
+     - the study counts them (101, 152 and 141 nets a mouth); one chain
+       segment a channel would keep them off the mouths
+     - the specification's track table; not run
+   * - R7-5
+     - A seam carries 18 of the macros' own wires near a row's bottom, not
+       16, because the read register drives two top-edge address pins and
+       ``csb1`` at 396 um from the channel below; the north mouth counted
+       those pins again
+     - note
+     - the study's seam count corrected
+     - the specification's track table
+   * - R7-6
+     - With a window start in every cycle the orbit unit reads row 0 in
+       every cycle, and a 16-word stream of record 0 sends nothing for as
+       long as the starts go on (4 us in a directed run; release 1.3 took
+       216 ns), while register reads are refused; the interface document
+       says that the stream does not wait past a record's first word
+     - should fix
+     - the shared read port is not released; a release would need that rule
+       in the interface document or a bound on the wait, each with a review
+       of its own; the locked testbench does not reach the case
+     - the reviewer's directed run; open with the RTL change
+   * - R7-7
+     - The new full-cycle paths are positive but thin on placement estimates
+       (+0.684 ns from the return register to the orbit unit's first stage,
+       with 0.46 ns of clock skew against it), and the study's wire estimate
+       assumed the strip placement that the placer did not choose
+     - note
+     - the study gives r29's figures; routed figures would have decided
+     - run r29 after the tree
+   * - R7-8
+     - The spine on the strip's east edge is sound on r29 (branches balanced
+       to 5.228 to 5.530 ns), but the trunk cannot be judged until a layout
+       routes
+     - note
+     - r30 moved the spine west of the mouths' regions; its tree did not
+       balance below 8.3 ns
+     - runs r29 and r30, clock tree

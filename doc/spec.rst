@@ -958,6 +958,283 @@ fewer buses down the field: for example a write data register per macro row
 so that one write bus serves each row; both change the RTL beyond what this
 study could give a reason for without a run of its own.
 
+Field buses by macro row
+------------------------
+
+The study above ends where the RTL begins: the seams carry buses that feed
+macros in several rows, or run from the field to the south band, and no
+floorplan of the frozen RTL removes them. This study changes the field's
+interfaces in a working copy so that no bus has to run down a seam, and tries
+the change at the 55% outline in three runs (r28 to r30). None routed, so
+the RTL and layout of release 1.3 stay; the working copy's changes are kept
+with run r30 (``runs/r30_row_ports.patch``).
+
+What crosses the seams in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the channel study of run r22 and the global routes of runs r24 and r25:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Nets
+     - Why it runs down a seam
+   * - orbit read data, captured above each macro's top edge, and the new
+       averages written on the same macro's bottom edge
+     - 32 + 32 a row
+     - the orbit logic that uses both sits beside the column, so every word
+       wraps round a 416.5 um macro
+   * - orbit write data and address, broadcast to all four rows
+     - 42
+     - one register drives the bottom edges of four rows
+   * - divider outputs to the orbit rows, orbit output word and control to the
+       packet unit in the south band
+     - 32 + 20 and more
+     - the orbit logic spreads over the rows it serves
+   * - turn buffer write data, address and selects, to all four rows
+     - 49
+     - one register drives the bottom edges of eight macros
+   * - readback data of the eight turn buffer macros
+     - 256
+     - the multiplexer's first gates pair the macros of one column (rows 0
+       and 1, rows 2 and 3)
+   * - ``record_valid`` and the turn buffer's control logic
+     - 11 and more
+     - placed in the seams beside the macros they serve
+
+Row ports
+~~~~~~~~~
+
+Every register that drives or takes a macro pin stands at the macro's row,
+and the units' logic stays west of the field. Each bus between the two runs
+up or down the strip's east part, where release 1.2 had 866 met2 and 377 met4
+tracks at the strip's middle against 441 nets, and enters its row through the
+west mouth of the row's channel. The seams close to the halos, 20.24 um from
+macro to macro, and the east column stands at the core edge with its halo.
+Row channel c (1 to 3, rows counted from the north) lies between macro rows
+c − 1 and c, so it holds the write pins of row c − 1 and the read data of row
+c; the north channel holds row 0's read data, and the south band row 3's
+write pins.
+
+Each path through a row register takes a cycle more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Cycle 1
+     - Cycle 2
+     - Cycle 3
+     - Cycle 4
+   * - read
+     - request, in the unit
+     - read register, at the row
+     - macro read, data after the falling edge into the capture flop
+     - return register, to the unit
+   * - write
+     - write stage, in the unit
+     - write register, at the row; the macro stores at the falling edge
+     -
+     -
+
+The orbit unit then requests its read four cycles before the positions
+arrive (from the divider's sideband two stages earlier than in release 1.3),
+and a word is written six cycles after its average was read at the macro. The
+turn buffer's ports both reach the macros one cycle after the write stage and
+the issue, so they meet there in the order of those stages, and the stream
+needs four cycles from issue to the return register, which an eight-word
+queue covers.
+
+Changes weighed
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Flip-flops more
+     - Nets at a row channel's west mouth
+     - Result
+   * - a write register per row for each unit, and a read address register
+       and return register per row for each unit (the turn buffer's after a
+       2:1 multiplexer of the row's two macros)
+     - 852, with four more queue words
+     - about 178: orbit write 42, orbit read address 10, orbit read data 32,
+       turn buffer write 43, its read address 11, its read data 32, clock,
+       reset and scan about 8
+     - run r28
+   * - as above, with one read port per row shared by the two units: one
+       address register and one return register behind a 3:1 multiplexer of
+       the row's three capture flops, the stream waiting for the cycles in
+       which the orbit unit reads its row
+     - 702
+     - about 137, with the same write buses and 12 to 21 for the read
+       requests
+     - runs r29 and r30, but it changes the stream's pace at the ports
+       (design review R7-6)
+   * - the orbit unit reading and writing on port 0 alone, so that no read
+       data leave the top edge
+     - about 180 for a write queue per macro
+     - about 100 for the orbit unit
+     - not run: reads and writes of one macro meet for some gap between
+       windows, and windows cut after one beat can read macro 0 in every
+       cycle, so a write queue per macro would need a bypass for a read of
+       the address it holds
+   * - the turn buffer's macros grouped by row, one write bus a row
+     - none
+     - the same 43 a row
+     - the row write register gives the same; the record's layout across
+       macros stays as frozen
+
+At a mouth cut 59.56 um tall (halos included) a row channel has about 147
+met1 and 87 met3 tracks, 179 after the global router's adjustments (0.3 and
+0.1), which the first plan's 178 nets would fill; hence the shared read port.
+Its wait has a cost at the ports that the study first missed: with a window
+start in every cycle the orbit unit reads row 0 in every cycle, and a stream
+of a record in row 0 then waits as long as the starts go on (design review
+R7-6). The interface document promises that the stream does not wait past a
+record's first word, so the shared read port could not be released without a
+change of that document.
+
+Tracks and density
+~~~~~~~~~~~~~~~~~~
+
+Counted from the pitches and the power grid (met1 0.34 um, met2 0.46, met3
+0.68, met4 0.92; met1 rails in every row, met4 straps of 1.6 um every
+27.6 um) and the router's adjustments (0.3 on met1, 0.2 on met2, 0.1 on met3
+and met4), with the nets measured on r29's placement (design review R7-1 to
+R7-5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Tracks, raw / after adjustment
+     - Nets, shared read port
+   * - a row channel's west mouth
+     - met1 147, met3 87 / 179
+     - 101, 152 and 141, with 20 to 30 of scan data and scan enable
+   * - the south band's west end, 82.5 um with the halo
+     - met1 188, met3 121 / about 240
+     - 257, of which 99 are the packet unit's register reads into its queue
+   * - each closed seam, 20.24 um
+     - met2 44, met4 22 / 55
+     - 18 of the macros' own pins at a row's bottom (3 of them run the whole
+       seam to the top-edge address pins); with the units' logic in the
+       channels, 126 to 250 more a row through the seams and the east edge
+   * - the strip's horizontal cuts, 445.9 um
+     - met2 about 930, met4 about 420 / 1,120
+     - 685 to 933
+
+Release 1.3's placed cells and taps (about 669,000 um2) with the row ports
+(about 19,000 um2 with their scan flops) and 2,100 spares come to about
+690,000 um2 over 1,218,100 um2 of free area, 56.7%. The plan needs the units'
+logic in the strip, which then holds about 542,000 um2 over 717,000 um2 of
+rows, 75%; the highest strip density that has routed is 66.7% (r07), and r25
+and r26 failed at 65.5 and 66.4%. The row channels would then hold only
+their capture flops, row registers, spares and taps, about 13%. Left to the
+placer, the units' logic fills the channels instead (r29: strip 69.7%,
+channels 25 to 29%), and its wires run down the seams again.
+
+Timing and hazards
+~~~~~~~~~~~~~~~~~~
+
+The capture flops keep their 16 um band above each macro's top edge, so the
+half-cycle read stays as in release 1.3 (+3.342 ns at worst on r29's
+estimates, ``u_turn.u_ram4``), and the return register takes the capture flop
+a full cycle later. On r29's placement after the clock tree the new paths had
++0.684 ns (return register to the orbit unit's first stage) to +5.018 ns (row
+write register to port 0) at ss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hazard
+     - Rule in the working copy
+     - Where the testbench meets it
+   * - port 0 and port 1 on one address in one cycle
+     - orbit unit: at the macro a write comes six cycles after its read, so
+       the two ports of one macro are active together only for word w + 12 of
+       one window and word w of a window that starts 18 cycles after it, on
+       other addresses; turn buffer: both ports one cycle later, so the busy
+       window of the issue stage still covers port 0
+     - the wrapper's assertion in every run; back-to-back windows and gaps of
+       0 to 23 cycles in the isolated run; readback beside recording in the
+       busy readback and freeze runs
+   * - a window for the same slot that follows at once
+     - the write lands ten cycles before the next read of its address
+     - the average run (1,000 back-to-back windows of one slot)
+   * - the orbit unit and the stream on one row's read port
+     - the stream waits for a cycle in which the orbit unit does not read its
+       row; the read port asserts that the two never meet
+     - every run with a stream beside windows: with the wait removed, the
+       workload, freeze and busy readback runs fail on readback words and the
+       assertion fires; the unbounded wait of R7-6 is not reached
+   * - the stream's flow control through four cycles of reads
+     - an eight-word queue and a count of the claimed words, cleared by a new
+       stream and by reset
+     - the freeze run's long stream on an idle link, held to the exact pace
+       (with a four-word queue it fails there, 410 errors); a read in the
+       cycle after the stream's last word (busy readback run)
+   * - an access in the first cycle after a reset
+     - every row select is cleared by reset
+     - the core reset run, with windows and a stream in flight
+   * - revision B1's kick block and framing-error bit
+     - ``orbit_we`` stays one net ahead of the four orbit write registers, so
+       one AND gate still blocks every write of a kick turn
+     - revision B1's kick, kick after reset and framing runs on the rebased
+       patch
+
+The working copy's RTL passed every run of the testbench and sign-off's lock,
+design, bench, mutants and coverage groups, in both forms; the one survivor
+of each mutant draw was the reset value of ``record_first``, which release
+1.3 lists too (Helmsdale-HTP core: verification, Results).
+
+Attempts with row ports
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Plan
+     - Placement and tree
+     - Global route
+   * - r28
+     - a row port per unit and row, registers left to the placer
+     - 57.4%, strip 64.4%; +0.298 ns at ss after the tree
+     - 9% over, 12,375 edges short, peak 255% beside the orbit seam: the
+       placer put row registers in the middle rows, where the nets that feed
+       all four rows pull them
+   * - r29
+     - one read port per row shared by the two units, each row's write and
+       read registers in a band along its channel; spares counted with the
+       groups for reach by type (2,100 cells, 2.9%)
+     - 56.7%, strip 69.7%; +0.491 ns after the tree
+     - 12% over, 10,311 edges short, peak 282% at the same place: the
+       stream's queue and the units' logic in the south band and the
+       channels, their wires down the orbit seam
+   * - r30
+     - r29 with every row register, return registers included, in a region
+       straddling its channel's west mouth, and the clock spine west of them
+     - 56.7%, strip 66.0%; tree insertion 8.6 ns and −24.5 ns at ss after
+       the tree
+     - 32% over, 48,788 edges short: the regions took the strip's rows
+       beside the mouths, and the logic and buffers that needed them spread
+       along the channels
+
+What limits the outline: at 2,567.3 x 1,977.4 um the field's channels must
+hold about 35,000 um2 of the orbit unit's and the turn buffer's logic,
+because the strip cannot take it below about 75%, and logic in the channels
+puts its wires across the rows, through seams that a smaller outline closes.
+The three kinds of attempt (a narrower strip, r08 to r10; closed seams, r24
+to r26; field buses by row, r28 to r30) each moved the limit between those
+two. The die therefore stays at release 1.2's outline, and the die-area goal
+and the 55% target stay open in ``signoff/pending``. A further attempt would
+need a smaller datapath or a different field (for example fewer, larger
+macros), beyond what these runs give a reason for.
+
 Power
 -----
 

@@ -321,5 +321,41 @@ of macros, halos and keep-out.
        groups, B1 38 used
      - 47.6%
 
+   * - `r28 <r28.rst>`_
+     - working copy of 5cb9263 (not landed)
+     - 55% outline, closed seams, a row port per unit and macro row:
+       global route (stopped)
+     - +0.303 / +1.312 (global route)
+     - 0
+     - +0.014 (ff, after the tree)
+     - 9% of the die, 12,375 gcell edges short
+     - not run
+     - 52,405 / 72,593
+     - 57.4%
+
+   * - `r29 <r29.rst>`_
+     - working copy of 5cb9263 (not landed)
+     - r28 with one read port per row shared by both units, row registers
+       in bands along their channels: global route (stopped)
+     - −0.743 / +1.008 (global route)
+     - −9.18
+     - +0.039 (ff, after the tree)
+     - 12% of the die, 10,311 gcell edges short
+     - not run
+     - 53,471 / 72,021
+     - 56.7%
+
+   * - `r30 <r30.rst>`_
+     - working copy of 5cb9263 (not landed)
+     - r29 with the row registers in regions at the channels' west mouths:
+       clock tree, trial global route (stopped)
+     - −24.526 / +1.370 (after the tree)
+     - −707.17
+     - −0.185 (ff, after the tree)
+     - 32% of the die, 48,788 gcell edges short
+     - not run
+     - 54,036 / 72,586
+     - 56.7%
+
 ``runs/signoff.csv`` holds the main figures of both revisions from r27,
 written by the sign-off command's ``--record`` option.
