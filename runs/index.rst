@@ -357,5 +357,17 @@ of macros, halos and keep-out.
      - 54,036 / 72,586
      - 56.7%
 
+   * - `r31 <r31.rst>`_
+     - 4990b29, CI alone
+     - release 1.3's floorplan; 18 detoured nets routed again after
+       detailed routing: GDS and CI's checks (59 min)
+     - +0.146 / +1.727 (flow)
+     - 0
+     - +0.056 (ff, flow)
+     - as r27
+     - 0 (router)
+     - as r27
+     - 47.6%
+
 ``runs/signoff.csv`` holds the main figures of both revisions from r27,
 written by the sign-off command's ``--record`` option.
