@@ -60,3 +60,6 @@ in a band of their own channel.
 
 .. image:: r28_congestion.png
    :width: 600
+
+.. image:: r28_placed.png
+   :width: 600

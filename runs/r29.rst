@@ -73,3 +73,6 @@ mouth, so that the nets that feed several rows branch in the strip.
 
 .. image:: r29_congestion.png
    :width: 600
+
+.. image:: r29_placed.png
+   :width: 600

@@ -62,3 +62,6 @@ closed seams (design review, R7-1 and R7-2). Release 1.3's layout stays.
 
 .. image:: r30_congestion.png
    :width: 600
+
+.. image:: r30_placed.png
+   :width: 600
