@@ -59,6 +59,33 @@ The route stage ended with 0 router violations, 0 antennas and setup at
 +0.006 ns at ss (as before), hold +0.079 ns at ff; the global route's 4,449
 congested gcells are those of the repair rounds.
 
+Sign-off of A0
+==============
+
+A whole run of the sign-off command on that clone's A0 layout (``signoff run
+signoff/htp_core.toml -j 6``, 38 minutes) ended OPEN on the die-area goal
+alone, which ``signoff/pending`` lists; every other group passed:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 474 s
+   PASS  electrical   19 of 19 items passed, 450 s
+   PASS  drc          3 of 3 items passed, 2293 s
+   OPEN  goals        2 of 3 items passed, 0 s
+   figures: ... power_mw=218.81 period_ns=10 setup_slack_ns=0.14677 hold_slack_ns=0.05559 ...
+   SIGNOFF OPEN htp_core (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
+
+Against release 1.3 (r27): setup +0.147 ns (+0.145), hold +0.056 ns
+(+0.064), 218.8 mW (218.9). The mutant draw's one survivor is again mutant
+20. A whole run on the same clone's B1 layout (``signoff run
+signoff/htp_core_b1.toml -j 6``, 43 minutes) also ended OPEN on the
+die-area goal alone, with its frozen group (A0's base layers) passed: setup
++0.139 ns, hold +0.056 ns, 218.8 mW.
+
+.. code-block:: text
+
+   SIGNOFF OPEN htp_core_b1 (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
+
 Hand-off check's failing case
 =============================
 
