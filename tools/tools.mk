@@ -52,13 +52,14 @@ define eq_run
 	cat $(1)/eqcheck.rpt
 endef
 
-.PHONY: check-equivalence check-equivalence-fails check-equivalence-b1 check-equivalence-b1-fails
+.PHONY: check-equivalence check-equivalence-route check-equivalence-fails check-equivalence-b1 \
+  check-equivalence-b1-fails
 
 # The prerequisites below name $(FLOW) and B1's folders, which the Makefile, flow/b1.mk and eco/b1.mk
 # set after including this file
 .SECONDEXPANSION:
 
-# A0: the routed netlist against the RTL, with the hints of A0's synthesis
+# A0: the final netlist against the RTL, with the hints of A0's synthesis
 # Only exit 0 with an EQUIVALENT verdict passes; a difference (1), no answer (2) or a refusal (3 to 5) fails
 check-equivalence: $$(FLOW)/final.v
 	$(call eq_inputs,$(EQ),$(FLOW)/final.v,,$(RTL_FILES),build/synth/stages)
@@ -70,6 +71,12 @@ check-equivalence-fails: $$(FLOW)/final.v
 	$(call eq_inputs,$(EQ)/fails,$(FLOW)/final.v,--swap-gate,$(RTL_FILES),build/synth/stages)
 	$(call eq_run,$(EQ)/fails)
 	@if [ "$$(cat $(EQ)/fails/exit_code)" != 1 ]; then echo "eqcheck found no difference in the swapped gate"; exit 1; fi
+
+# CI's proof: the netlist of the route stage, the last that CI builds
+check-equivalence-route: $$(FLOW)/5_route.v
+	$(call eq_inputs,$(EQ)/route,$(FLOW)/5_route.v,,$(RTL_FILES),build/synth/stages)
+	$(call eq_run,$(EQ)/route)
+	test "$$(cat $(EQ)/route/exit_code)" = 0 && grep -q "Verdict: EQUIVALENT" $(EQ)/route/eqcheck.rpt
 
 # B1: the routed netlist of the ECO against the patched RTL, with the hints of B1's own synthesis
 EQ_B1 = $(B1_BUILD)/eq
