@@ -110,7 +110,9 @@ $(FLOW)/6_final.odb: $(FLOW)/6_final.sum
 	$(call run_stage,flow/finish.tcl,6_final)
 	@cat $(FLOW)/reports/final_summary.txt
 
-# The DEF and netlist come with the final database
+# The scan chain report, DEFs and netlists come with their stage's database
+$(FLOW)/scan_chains.rpt: $(FLOW)/3_place.odb
+$(FLOW)/5_route.def $(FLOW)/5_route.v: $(FLOW)/5_route.odb
 $(FLOW)/final.def $(FLOW)/final.v: $(FLOW)/6_final.odb
 
 # GDS, merged by KLayout from the DEF and the kit's cell and SRAM layouts

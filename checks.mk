@@ -1,19 +1,32 @@
 # Checks: sign-off groups, the early constraint check on the placed layout, and the project's own scripts
 
-SIGNOFF := signoff run signoff/htp_core.toml -j 8
+SIGNOFF_JOBS = 6
+SIGNOFF = signoff run signoff/htp_core.toml -j $(SIGNOFF_JOBS)
 SIGNOFF_FAST := lock,design,bench,mutants,coverage
 SIGNOFF_B1 = signoff run signoff/htp_core_b1.toml -D b1_build=$(B1_BUILD) -D a0_flow=$(A0_FLOW)
 
-.PHONY: ci signoff-fast signoff-early signoff-early-b1
+.PHONY: ci ci-sources ci-layout check-route signoff-fast signoff-early signoff-early-b1
 
-# What CI runs on every landing: the sign-off groups that need only the sources, the layout at full
-# size through detailed routing and GDS, and the project's own checks, each with its failing case.
-# Revision B1 follows: its ECO on A0's final database, the check of its routed layout, its proof
-# against the patched RTL and its early check.
-ci: signoff-fast gds picture check-floorplan check-floorplan-fails check-capture-fails check-spares-fails signoff-early \
-    check-layout check-layout-fails port-clocks port-clocks-fails check-equivalence check-equivalence-fails \
-    check-scan check-scan-fails check-xprop check-xprop-fails check-bench-pace check-bench-pace-fails \
-    b1 b1-trial-fails check-b1-layout check-equivalence-b1 signoff-early-b1
+# What CI runs on every landing, in two parts side by side: the sign-off groups that need only the
+# sources, and A0's layout at full size through detailed routing with the route stage's checks, the
+# floorplan and scan targets, the early constraint check on the placed layout and the proof of the
+# routed netlist. The part jobs' thread counts (tools/tools.mk, SIGNOFF_JOBS) add up to about the
+# machine's 15 cores. Everything after routing, each failing case and revision B1 run under make signoff.
+CI_JOBS = 2
+
+ci:
+	$(MAKE) -j $(CI_JOBS) ci-sources ci-layout
+
+ci-sources: signoff-fast
+
+ci-layout: check-route check-floorplan signoff-early check-equivalence-route
+
+# The route stage's own verdicts on its layout (flow/route.tcl): unmatched constraints, unconstrained
+# endpoints, macros, supplies, unrouted nets, router violations and slack
+check-route: $(FLOW)/5_route.odb
+	@cat $(FLOW)/reports/route_check.txt
+	@grep -q '^[1-9][0-9]* passed, [0-9]* pending, 0 failed$$' $(FLOW)/reports/route_check.txt \
+	  || { echo "the routed layout failed its checks"; exit 1; }
 
 signoff-fast:
 	$(SIGNOFF) --only $(SIGNOFF_FAST)
@@ -92,13 +105,16 @@ check-bench-pace-fails:
 	  echo "$$name:"; grep "^ERROR.*readback pace.*$$check" $$work/sim.log | head -n 2; \
 	done
 
-# Sign-off: A0's layout from the RTL to GDS and B1's ECO on it, the project's own checks of both (A0's
-# clock check among them, with its failing case), then
-# one whole run of the sign-off command for each revision (about half an hour each), outside CI. B1's
-# run goes ahead when A0's fails, and the target fails when either run does.
+# Sign-off: A0's layout from the RTL to GDS and B1's ECO on it, the project's own checks of both with
+# A0's failing cases and that of B1's trial wiring (A0's clock check among them), then one whole run
+# of the sign-off command for each revision (about half an hour each), outside CI. B1's run goes ahead when A0's fails, and the
+# target fails when either run does.
 .PHONY: signoff
-signoff: gds check-floorplan check-layout port-clocks check-clock check-clock-fails check-equivalence \
-    check-scan check-xprop b1 check-b1-layout check-xor spare-map check-equivalence-b1 signoff-early-b1
+signoff: gds picture check-floorplan check-floorplan-fails check-capture-fails check-spares-fails \
+    check-layout check-layout-fails port-clocks port-clocks-fails check-clock check-clock-fails \
+    check-equivalence check-equivalence-fails check-scan check-scan-fails check-xprop check-xprop-fails \
+    check-bench-pace check-bench-pace-fails b1 b1-trial-fails check-b1-layout check-xor spare-map \
+    check-equivalence-b1 signoff-early-b1
 	status=0; \
 	signoff run signoff/htp_core.toml -j 6 --record || status=1; \
 	$(SIGNOFF_B1) -j 6 --record || status=1; \
