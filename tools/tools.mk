@@ -3,6 +3,8 @@ PNR = laypnr -threads 8 -no_splash
 SYNTH = gatesyn
 SYNTH_THREADS = 8
 SIM = poppy sim --threads 4
+# The simulator's option that dumps the words of arrays too
+SIM_DUMP = +vcd_arrays
 EQCHECK = eqcheck
 EQCHECK_THREADS = 8
 
