@@ -92,6 +92,18 @@ check-bench-pace-fails:
 	  echo "$$name:"; grep "^ERROR.*readback pace.*$$check" $$work/sim.log | head -n 2; \
 	done
 
+# Power figures: each register's load duty on the workload run of the RTL, and the power of a
+# whole sign-off run by unit and kind of cell
+POWER_RUN ?= build/signoff/htp_core
+.PHONY: load-duty power-breakdown
+
+load-duty: build/synth/htp_core.v
+	SIM="$(SIM)" SIM_DUMP="$(SIM_DUMP)" $(PYTHON) scripts/load_duty.py --netlist build/synth/htp_core.v --work $(DV)/duty
+
+power-breakdown:
+	$(PYTHON) scripts/power_breakdown.py --run $(POWER_RUN) --netlist $(FLOW)/final.v \
+	  --limits signoff/htp_core.limits.toml --out $(POWER_RUN)/power_breakdown.txt
+
 # Sign-off: A0's layout from the RTL to GDS and B1's ECO on it, the project's own checks of both (A0's
 # clock check among them, with its failing case), then
 # one whole run of the sign-off command for each revision (about half an hour each), outside CI. B1's
