@@ -2,6 +2,73 @@
 Helmsdale-HTP core: the releases
 ================================
 
+Release 1.4
+===========
+
+Release 1.4 is the commit tagged ``v1.4``; both revisions were built and
+judged from a clean checkout of ddb09d3 in run r32, and the commits after it
+on that line change only documents and add the power scripts. It holds
+release 1.3's RTL, floorplan and settings, with the route stage of 4990b29,
+which routes the nets that the global route led round a crowded channel
+mouth again after detailed routing (run r31). Its layout therefore differs
+slightly from release 1.3's, and the ECO stage mends no slew. It also
+records the block's power on the workload by kind of cell and by unit, and
+each register group's load duty (specification, Floorplan, Power on the
+workload), as the starting point for power recovery.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Result of the sign-off command
+     - Open groups
+   * - A0 (``htp_core``)
+     - SIGNOFF OPEN, 28 groups passed (r32)
+     - goals: die area 5,275,422 um2 against the 5,085,000 um2 goal
+   * - B1 (``htp_core_b1``)
+     - SIGNOFF OPEN, 29 groups passed, ``frozen`` among them (r32)
+     - goals: the same die area
+
+Neither revision is signed off: only SIGNOFF PASS would sign one off.
+Figures of r32:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A0
+     - B1
+   * - setup slack at ss 1.60 V 100 C
+     - +0.147 ns
+     - +0.139 ns
+   * - hold slack at ff 1.95 V −40 C
+     - +0.056 ns
+     - +0.056 ns
+   * - ``core_clk`` insertion and skew, ss
+     - 5.234 to 5.490 ns, 0.256 ns (targets 5.5, 0.30)
+     - as A0
+   * - ``core_clk`` insertion and skew, ff
+     - 1.913 to 2.042 ns, 0.128 ns (targets 2.3, 0.15)
+     - as A0
+   * - power on the workload at tt
+     - 218.8 mW
+     - 218.8 mW
+   * - static IR drop
+     - 0.27% (4.9 mV)
+     - 0.27% (4.9 mV)
+   * - spare cells
+     - 2,508 in 209 groups, reach by type 96.8 um
+     - 38 used
+   * - B1 against A0, layer XOR through li1
+     - —
+     - every XOR of 35 layers empty
+
+Both routed netlists were proved equal to their RTL. The hand-off sets of both revisions were written from this build, and each mode's constraints at each corner passed the hand-off check.
+
+Still open: the die-area goal and the utilization target (nine floorplans
+in three kinds), mutant 20, the SRAMs' typical-only timing and power views,
+and the equivalence proofs' settings as release 1.0 lists them.
+
 Release 1.3
 ===========
 

@@ -1248,6 +1248,147 @@ locked limits set; the run records compare its figure with the 1.5% share. Sign-
 1.8 V is 54 mV; the layout's own estimate uses the slow corner's 1.60 V, where
 it is 48 mV.
 
+Power on the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off computes power at tt on the bench's workload run (35.2 us, 3,518
+``core_clk`` cycles of back-to-back windows with record and register
+readback), simulated on the final netlist with extracted parasitics, and adds
+the 5 mW for each SRAM that the specification's limits give on top of what the
+SRAM's Liberty states. Glitches are not counted. Release 1.4's A0 (run r32)
+spends 218.8 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off's figure
+     - mW
+   * - internal, switching, leakage (cells and the SRAMs' Liberty)
+     - 118.04, 40.55, 0.21
+   * - clock network, sequential, combinational
+     - 23.82, 41.45, 27.00
+   * - macros (the SRAMs' Liberty 66.53 and the limits' 60.00)
+     - 126.53
+   * - total
+     - 218.81
+
+``scripts/power_breakdown.py`` sums sign-off's table of instances
+(``power/instances.tsv``) by kind of cell and by unit. It attributes an
+unnamed cell to the unit whose named nets and cells it touches, so the unit
+sums of logic are approximate; the kinds are exact.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind (r32)
+     - Cells
+     - mW
+     - Share
+   * - SRAMs, Liberty (the clock pins: 13.8 pJ a transition, selected or not)
+     - 12
+     - 66.53
+     - 30.4%
+   * - SRAMs, the limits' fixed 5 mW each
+     - 12
+     - 60.00
+     - 27.4%
+   * - clock tree buffers and their nets
+     - 1,323
+     - 22.95
+     - 10.5%
+   * - the balance's delay cells
+     - 253
+     - 0.80
+     - 0.4%
+   * - clock gates
+     - 24
+     - 0.07
+     - 0.0%
+   * - registers without a gate: equalizer, dividers, orbit, turn buffer,
+       framer, packet, normalizer, FIFO
+     - 8,089 (3,344, 2,512, 558, 684, 470, 349, 123, 49)
+     - 39.20 (15.24, 13.11, 3.01, 2.78, 2.27, 1.94, 0.61, 0.24)
+     - 17.9%
+   * - registers behind a gate (FIFO, equalizer, others)
+     - 2,340
+     - 0.65
+     - 0.3%
+   * - the equalizer's filter trees
+     - 27,312
+     - 8.65
+     - 4.0%
+   * - the dividers' logic
+     - 4,325
+     - 5.07
+     - 2.3%
+   * - other logic: orbit, turn buffer, packet, framer, FIFO, normalizer
+     - 12,640
+     - 13.20
+     - 6.0%
+   * - spare cells
+     - 2,508
+     - 1.66
+     - 0.8%
+   * - fill, taps, decap and diodes
+     - 105,036
+     - 0.00
+     - 0.0%
+
+Each SRAM draws 5.52 mW from its two clock pins at every cycle, whether a
+port is selected or not, since the Liberty gives the clock pins' energy
+without regard to the chip selects.
+
+The load duty of a register group is the share of its clock edges at which it
+takes a new value. ``scripts/load_duty.py`` reads it from a value dump of the
+workload run on the RTL (``make load-duty``), counting the edges of a gated
+register's own clock. The datapath runs one beat a cycle on this workload, so
+the free-running registers load at 0.77 on average (equalizer 0.81, dividers
+0.78, orbit 0.61, framer 0.75). The ungated groups that load rarely hold 1,433
+bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Bits
+     - Load duty
+   * - second divider's side pipeline (window header half)
+     - 425
+     - 0.060
+   * - turn buffer ``record_valid``
+     - 256
+     - 0.030
+   * - turn buffer SRAMs' read capture flops
+     - 256
+     - 0 to 0.018
+   * - packet unit readback queue
+     - 130
+     - 0.0004
+   * - orbit unit ``seeded``
+     - 128
+     - 0.0026
+   * - others (framer counters, turn buffer stream state, ``dropped``)
+     - 238
+     - 0.002 to 0.11
+
+The SRAM ports are selected in these shares of the cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Port 0 (writes)
+     - Port 1 (reads)
+   * - orbit unit, each of four
+     - 0.2365
+     - 0.2365
+   * - turn buffer, each of eight
+     - 0.0591
+     - 0 to 0.0091
+
+The existing gates open at 0.059 (taps, threshold, header), 0.033 (each FIFO
+entry), 0.008 (turn buffer queue) and 0.004 (packet settings) of the cycles.
+
 Spare cells
 -----------
 

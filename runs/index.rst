@@ -368,6 +368,17 @@ of macros, halos and keep-out.
      - 0 (router)
      - as r27
      - 47.6%
+   * - `r32 <r32.rst>`_
+     - ddb09d3, release run (release 1.4)
+     - release 1.3's design with r31's route stage; power breakdown: both
+       revisions SIGNOFF OPEN (goals only)
+     - +0.147 / +1.727 (A0), +0.139 (B1)
+     - 0
+     - +0.056 (ff)
+     - as r27
+     - 0 (router)
+     - 54,714 logic cells, 4,100 clock cells; B1 38 spares used
+     - 47.6%
 
-``runs/signoff.csv`` holds the main figures of both revisions from r27,
+``runs/signoff.csv`` holds the main figures of both revisions from r32,
 written by the sign-off command's ``--record`` option.
