@@ -18,7 +18,7 @@ SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 VIEWS := $(FLOW)/views/$(SRAM).lef $(FLOW)/views/$(SRAM)_TT_1p8V_25C.lib
 
-.PHONY: floorplan pdn place picture cts route eco final gds check-floorplan check-floorplan-fails check-capture-fails check-spares-fails check-layout \
+.PHONY: floorplan pdn place picture cts route eco final gds check-floorplan check-floorplan-fails check-capture-fails check-gates-fails check-spares-fails check-layout \
   check-layout-fails clean-flow FORCE
 
 floorplan: $(FLOW)/2_pdn.odb
@@ -159,6 +159,16 @@ check-capture-fails: $(FLOW)/3_place.odb
 	  > $(FLOW)/check_capture_moved.txt 2>&1; then \
 	  cat $(FLOW)/check_capture_moved.txt; echo "check_floorplan passed a capture flop far from its macro"; exit 1; fi
 	@grep "FAIL capture" $(FLOW)/check_capture_moved.txt
+
+# The scan check must fail on the placed netlist with one SRAM port gate's test enable tied low
+check-gates-fails: $(FLOW)/3_place.odb
+	@sed -E "/sdlclkp_[0-9] .u_turn.u_ram3.u_read_gate.u_cell/,/;/ s/\.SCE\([^)]*\)/.SCE(1'b0)/" \
+	  $(FLOW)/3_place.v > $(FLOW)/gate_tied.v
+	@if cmp -s $(FLOW)/gate_tied.v $(FLOW)/3_place.v; then echo "the bad case tied no gate"; exit 1; fi
+	@if $(PYTHON) scripts/check_floorplan.py --def $(FLOW)/3_place.def --netlist $(FLOW)/gate_tied.v --only scan \
+	  > $(FLOW)/check_gate_tied.txt 2>&1; then \
+	  cat $(FLOW)/check_gate_tied.txt; echo "check_floorplan passed a clock gate that stays shut in shift"; exit 1; fi
+	@grep "FAIL scan: .* clock gates" $(FLOW)/check_gate_tied.txt
 
 # The spare reach by cell type must fail on the placed design with the and2_2 of
 # every channel group moved to the south-west corner of the core

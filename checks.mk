@@ -122,7 +122,7 @@ power-breakdown:
 # of the sign-off command for each revision (about half an hour each), outside CI. B1's run goes ahead
 # when A0's fails, and the target fails when either run does.
 .PHONY: signoff
-signoff: gds picture check-floorplan check-floorplan-fails check-capture-fails check-spares-fails \
+signoff: gds picture check-floorplan check-floorplan-fails check-capture-fails check-gates-fails check-spares-fails \
     check-layout check-layout-fails port-clocks port-clocks-fails check-clock check-clock-fails \
     check-equivalence check-equivalence-fails check-scan check-scan-fails check-xprop check-xprop-fails \
     check-bench-pace check-bench-pace-fails b1 b1-trial-fails check-b1-layout check-xor spare-map \

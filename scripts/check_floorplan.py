@@ -822,6 +822,38 @@ def check_scan(report, settings, floorplan, netlist_path):
     report.result("scan", spare and all(n in on_chain for n in spare) and all(instances[n][1].get("CLK") == "core_clk" for n in spare),
                   "%d spare flops on chains and clocked by core_clk" % len(spare))
 
+    # Every clock gate opens in shift: its test enable traces back through buffers and an even number
+    # of inverters to scan_en
+    drivers = {}
+    for name, (cell, pins) in instances.items():
+        for pin in ("X", "Y", "Q", "GCLK"):
+            if pin in pins:
+                drivers[pins[pin]] = name
+    originals = {left: right for left, right in assigns}
+    gates = [n for n, (cell, _) in instances.items() if re.match(r"sky130_fd_sc_hd__sdlclkp_\d+$", cell)]
+    open_gates = []
+    for name in gates:
+        net = instances[name][1].get("SCE")
+        inversions = 0
+        for _ in range(64):
+            if net is None or net == "scan_en":
+                break
+            if net in originals:
+                net = originals[net]
+                continue
+            driver = drivers.get(net)
+            cell = instances[driver][0] if driver else ""
+            if re.match(r"sky130_fd_sc_hd__(inv|clkinv)_\d+$", cell):
+                inversions += 1
+            elif not re.match(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate\w*|dlymetal\w*)_\d+$", cell):
+                net = None
+                break
+            net = instances[driver][1].get("A")
+        if net != "scan_en" or inversions % 2:
+            open_gates.append(name)
+    report.result("scan", gates and not open_gates, "%d clock gates, each with its test enable on scan_en%s"
+                  % (len(gates), (", not: " + " ".join(open_gates[:5])) if open_gates else ""))
+
 
 def check_layers(report, settings, floorplan):
     bad = []
