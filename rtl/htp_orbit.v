@@ -63,7 +63,8 @@ module htp_orbit (
         .write_data    (write_data),
         .read_select   (read_select[0]),
         .read_address  (read_address),
-        .read_data     (stored0)
+        .read_data     (stored0),
+        .scan_en       (scan_en)
     );
 
     htp_sram_512x32 u_ram1 (
@@ -74,7 +75,8 @@ module htp_orbit (
         .write_data    (write_data),
         .read_select   (read_select[1]),
         .read_address  (read_address),
-        .read_data     (stored1)
+        .read_data     (stored1),
+        .scan_en       (scan_en)
     );
 
     htp_sram_512x32 u_ram2 (
@@ -85,7 +87,8 @@ module htp_orbit (
         .write_data    (write_data),
         .read_select   (read_select[2]),
         .read_address  (read_address),
-        .read_data     (stored2)
+        .read_data     (stored2),
+        .scan_en       (scan_en)
     );
 
     htp_sram_512x32 u_ram3 (
@@ -96,7 +99,8 @@ module htp_orbit (
         .write_data    (write_data),
         .read_select   (read_select[3]),
         .read_address  (read_address),
-        .read_data     (stored3)
+        .read_data     (stored3),
+        .scan_en       (scan_en)
     );
 
     // Macro of this beat's word, from the read two cycles ago. The select comes from

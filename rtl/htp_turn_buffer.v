@@ -281,7 +281,8 @@ module htp_turn_buffer (
         .write_data    (write_data),
         .read_select   (read_select[0]),
         .read_address  (read_address),
-        .read_data     (stored0)
+        .read_data     (stored0),
+        .scan_en       (scan_en)
     );
 
     htp_sram_512x32 u_ram1 (
@@ -292,7 +293,8 @@ module htp_turn_buffer (
         .write_data    (write_data),
         .read_select   (read_select[1]),
         .read_address  (read_address),
-        .read_data     (stored1)
+        .read_data     (stored1),
+        .scan_en       (scan_en)
     );
 
     htp_sram_512x32 u_ram2 (
@@ -303,7 +305,8 @@ module htp_turn_buffer (
         .write_data    (write_data),
         .read_select   (read_select[2]),
         .read_address  (read_address),
-        .read_data     (stored2)
+        .read_data     (stored2),
+        .scan_en       (scan_en)
     );
 
     htp_sram_512x32 u_ram3 (
@@ -314,7 +317,8 @@ module htp_turn_buffer (
         .write_data    (write_data),
         .read_select   (read_select[3]),
         .read_address  (read_address),
-        .read_data     (stored3)
+        .read_data     (stored3),
+        .scan_en       (scan_en)
     );
 
     htp_sram_512x32 u_ram4 (
@@ -325,7 +329,8 @@ module htp_turn_buffer (
         .write_data    (write_data),
         .read_select   (read_select[4]),
         .read_address  (read_address),
-        .read_data     (stored4)
+        .read_data     (stored4),
+        .scan_en       (scan_en)
     );
 
     htp_sram_512x32 u_ram5 (
@@ -336,7 +341,8 @@ module htp_turn_buffer (
         .write_data    (write_data),
         .read_select   (read_select[5]),
         .read_address  (read_address),
-        .read_data     (stored5)
+        .read_data     (stored5),
+        .scan_en       (scan_en)
     );
 
     htp_sram_512x32 u_ram6 (
@@ -347,7 +353,8 @@ module htp_turn_buffer (
         .write_data    (write_data),
         .read_select   (read_select[6]),
         .read_address  (read_address),
-        .read_data     (stored6)
+        .read_data     (stored6),
+        .scan_en       (scan_en)
     );
 
     htp_sram_512x32 u_ram7 (
@@ -358,7 +365,8 @@ module htp_turn_buffer (
         .write_data    (write_data),
         .read_select   (read_select[7]),
         .read_address  (read_address),
-        .read_data     (stored7)
+        .read_data     (stored7),
+        .scan_en       (scan_en)
     );
 
     // Read pipeline: the macro reads in the first cycle, the capture flop holds the
