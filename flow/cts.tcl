@@ -29,18 +29,37 @@ set block [ord::get_db_block]
 # SRAM clock pins off the clock nets
 # The tree builder would give the SRAMs a macro tree of their own and clock
 # them far from their flops; they join the register tree after it is built.
+# A pin behind its own port gate stays on the gate, the gate stands beside the
+# pin, and the gate's clock input is taken off instead, to join the register
+# tree one level above a leaf: on the trunk, the 24 gates and their delay
+# cells made every branch 0.4 to 0.7 ns later on the routed trial.
 set sram_clocks {}
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} {
     continue
   }
   foreach pin $sram_clock_pins {
     set iterm [$inst findITerm $pin]
-    lappend sram_clocks $iterm [$iterm getNet]
-    $iterm disconnect
+    set gate ""
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal] && [string match *lclkp* [[[$driver getInst] getMaster] getName]]} {
+        set gate [$driver getInst]
+      }
+    }
+    if {$gate eq ""} {
+      lappend sram_clocks $iterm [$iterm getNet]
+      $iterm disconnect
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    $gate setLocation $pin_x $pin_y
+    set gate_clock [$gate findITerm CLK]
+    lappend sram_gates $gate_clock [$gate_clock getNet]
+    $gate_clock disconnect
   }
 }
-puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off for the tree"
+puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins and [expr {[llength $sram_gates] / 2}] SRAM port gates taken off for the tree"
 
 # Clock trees
 # core_clk gets a trunk of placed buffers, and the builder grows a tree below
@@ -113,6 +132,35 @@ foreach {iterm root} $sram_clocks {
   }
   $iterm connect $best
   puts [format "cts: %s/%s on %s, driver %.0f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# SRAM port gates onto the input net of the nearest leaf's buffer
+# The gate takes about a leaf buffer's delay, so the SRAM pin behind it is
+# clocked with the registers of that leaf.
+foreach {iterm root} $sram_gates {
+  lassign [[$iterm getInst] getLocation] gate_x gate_y
+  set best $root
+  set best_distance inf
+  foreach leaf [tree_leaves $root] {
+    lassign [net_driver_center $leaf] x y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set parent $best
+  foreach driver [$best getITerms] {
+    if {[$driver isOutputSignal]} {
+      set input [[$driver getInst] findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        set parent [$input getNet]
+      }
+    }
+  }
+  $iterm connect $parent
+  puts [format "cts: %s on %s above leaf %s, driver %.0f um away" [[$iterm getInst] getName] [$parent getName] \
     [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
