@@ -437,7 +437,8 @@ Clock trees
 Both trees are built inside the block after placement. ``core_clk`` enters on
 the north edge beside the keep-out and clocks 10,546 registers and the 24
 SRAM clock pins. Its 24 clock gates (``sdlclkp``, one per unit enable) sit
-between the root and 2,340 of the registers. ``link_clk`` enters on the east
+between the root and 2,340 of the registers. The RTL after release 1.4 adds a
+gate on each SRAM port (Power recovery), 48 gates in all. ``link_clk`` enters on the east
 edge and clocks the 98 registers of the FIFO's read side and the output port
 in the south-east corner.
 
@@ -458,7 +459,10 @@ tap, gate and region buffer, from clkbuf_16 and clkbuf_8 cells in clusters
 of at most 30 sinks within 250 um, and gives ``link_clk`` a tree of its own
 the same way. The SRAM clock pins are taken off before the trees are built
 and then joined to the nearest ungated leaf net of their clock, and the
-trees' nets get no non-default rule.
+trees' nets get no non-default rule. With the port gates, the gate's clock
+input is taken off instead, the gate is placed beside its SRAM pin, and after
+the trees are built it joins the input net of the leaf buffer nearest to it,
+one level above the leaf nets.
 
 The 138 branches of ``core_clk`` (taps, gates and region buffers) are
 balanced twice with delay cells ahead of them. The tree stage balances them
@@ -1389,6 +1393,96 @@ The SRAM ports are selected in these shares of the cycles:
 The existing gates open at 0.059 (taps, threshold, header), 0.033 (each FIFO
 entry), 0.008 (turn buffer queue) and 0.004 (packet settings) of the cycles.
 
+Power recovery
+~~~~~~~~~~~~~~
+
+Of release 1.4's 218.8 mW, 60 mW is the limits' fixed share of the twelve
+SRAMs, which no change of the design reaches, and 66.5 mW is the SRAMs' clock
+pins, which the design reaches only by stopping their clocks. The rest, 92.3
+mW, is the cells: 23.8 mW in the clock tree, 41.5 mW in registers and 27.0 mW
+in logic. The aim is 186.0 mW or less, 15% under release 1.3's 218.9 mW, so
+the measures below must save 32.9 mW. Each is weighed on r32's breakdown and
+the workload's load duties. A clock transition into an SRAM costs 13.8 pJ, so
+each SRAM clock pin that runs every cycle costs 2.76 mW at 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - What it reaches (r32)
+     - Estimated saving
+     - Cost
+     - Chosen
+   * - a clock gate on each SRAM port, opened by its select
+     - 66.5 mW: ports selected in 0.24 (orbit) and 0.06 or less (turn
+       buffer) of the cycles
+     - 57.0 mW
+     - 24 ``sdlclkp`` cells with one pin each, about 0.1 mW; each gate's
+       delay in the SRAM's clock path
+     - yes
+   * - gates on the rarely loaded ungated groups (1,433 bits, 0.0004 to
+       0.11 duty)
+     - their clock pins and leaf share, about 5 uW a bit
+     - 6 to 7 mW
+     - up to ten new gates, each a trunk branch for the balance
+     - no
+   * - the equalizer's pipeline stopped between windows
+     - its registers load at 0.81 and its trees toggle on every beat of the
+       back-to-back workload
+     - under 1 mW on this workload
+     - the gate's enable on the first stage's timing
+     - no
+   * - fewer tree levels or gates higher up
+     - 23.8 mW of clock tree, 0.8 mW of it the balance's delay cells
+     - under 2 mW, unproven
+     - a new trunk and balance for both revisions
+     - no
+   * - operands of the multipliers and dividers held without valid data
+     - 8.7 and 5.1 mW of logic, with valid data in 0.8 to 0.95 of the cycles
+     - under 1.5 mW
+     - a hold multiplexer or enable on each operand
+     - no
+   * - repair's upsized cells made smaller on paths with slack
+     - leakage 0.2 mW, and internal power of logic cells, mostly on paths
+       that still bind
+     - under 0.5 mW
+     - an extra sizing round at the ECO stage
+     - no
+
+The port gates alone reach the aim with margin: 218.8 less 57.0 mW is about
+162 mW, 26% under release 1.3. Sign-off measured 162.1 mW on the layout of
+run r34, with the SRAMs' Liberty power down from 66.5 to 7.0 mW. The other measures together would save under
+10 mW, at the cost of new trunk branches and timing on the busiest paths, so
+they are left for a later release.
+
+Per macro, port 1's clock runs in the cycles that read and port 0's in the
+cycles that write or read. The macro model keeps port 0's last select and
+address while its clock stands, and would take a read of the last written
+address as a collision with an unknown result: the turns run of the bench
+failed on exactly that with a gate opened by writes alone. Port 0 therefore
+runs at up to 0.47 of the cycles on the orbit macros and 0.07 on the turn
+buffer's. With the duties above, the orbit macros save 4 x 2.76 x (0.53 +
+0.76) = 14.3 mW and the turn buffer's 42.7 mW.
+
+The gates stand beside their SRAM's clock pin and take their clock one level
+above the nearest leaf of the register tree, so that the gate's own delay
+takes the place of a leaf buffer's and the SRAM stays clocked with the
+registers around it. As branches of the trunk (run r33, trial A) the 24 gates
+and their delay cells made every routed branch 0.4 to 0.7 ns later.
+
+The RTL with the port gates passes the bench, mutants and coverage, and its
+routed netlist is proved equal to it, but its layout does not yet meet the
+``core_clk`` insertion target at ss (run r33, trials B to D, and r34): the
+changed netlist places the registers of some units' gates across several tap
+regions, the farthest region's branch comes out 0.35 to 0.4 ns later than
+the latest of release 1.4 on the routed extraction, and the ECO stage's
+balance cannot take that back. Which gate it is depends on the placement
+(the turn buffer's queue, the equalizer's taps, the packet FIFO). A copy of
+each such gate in each of its regions brought the whole tree 0.5 ns earlier
+than release 1.4's at the tree stage, but the equivalence check could not
+prove the copies (run r35). Release 2.0 waits for a tree that reaches such
+regions as early as a tap's with a netlist that the check proves.
+
 Spare cells
 -----------
 
@@ -1511,3 +1605,18 @@ floorplans at that outline did not route (see Floorplan), so the outline
 stays as frozen and the goal is listed as open. From here on an RTL change
 needs a reason from a report, a review or a failing test, and its commit names
 that reason.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - a clock gate on each port of each SRAM (``htp_sram_512x32``:
+       ``u_write_gate`` opened by a write or a read, ``u_read_gate`` by a
+       read), with ``scan_en`` into each wrapper
+     - release 1.4's power breakdown (run r32): the SRAMs' clock pins draw
+       66.5 mW of the 218.8 mW on the workload, 5.52 mW a macro whether a
+       port is selected or not, while the ports are selected in 0.24 (orbit)
+       and 0.06 or less (turn buffer) of the cycles (Power recovery)

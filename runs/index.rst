@@ -379,6 +379,41 @@ of macros, halos and keep-out.
      - 0 (router)
      - 54,714 logic cells, 4,100 clock cells; B1 38 spares used
      - 47.6%
+   * - `r33 <r33.rst>`_
+     - SRAM port gates, working copies
+     - four trials of the tree with the gated RTL: gates on the trunk,
+       above a leaf, the turn queue moved, the equalizer's gate split;
+       judged at the tree stage and the first routed balance
+     - −0.234 (A) / +0.061 (B), route stage
+     - —
+     - +0.070 (B, ff)
+     - as r27
+     - 0 (router)
+     - tree 1,919 cells (A)
+     - —
+   * - `r34 <r34.rst>`_
+     - SRAM port gates, working copy
+     - r33's trial B to the final stage: 162.12 mW; ``core_clk`` 5.203 to
+       6.010 ns at ss, insertion and skew missed
+     - +0.277 / +1.729 (flow)
+     - 0
+     - +0.066 (ff, flow)
+     - as r27
+     - 0 (router)
+     - 48 clock gates
+     - —
+   * - `r35 <r35.rst>`_
+     - gate copies, working copy
+     - r34's placement with a copy of each unit gate in each tap region:
+       tree stage 4.572 to 4.901 ns at ss; equivalence INCONCLUSIVE, not
+       taken
+     - +0.514 (tree stage)
+     - 0
+     - +0.052 (ff, tree stage)
+     - not routed
+     - not routed
+     - tree 1,499 cells
+     - —
 
 ``runs/signoff.csv`` holds the main figures of both revisions from r32,
 written by the sign-off command's ``--record`` option.
