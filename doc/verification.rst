@@ -215,16 +215,25 @@ The project's own checks
    * - ``make check-floorplan``
      - utilization by the plan's definition, keep-out, pin sides, macro
        arrangement, spare groups and the reach to each spare cell type,
-       chains, routing layers
+       chains, every clock gate's test enable on ``scan_en``, routing layers
      - a macro turned; the channel groups' and2_2 cells moved away
-       (``make check-spares-fails``)
+       (``make check-spares-fails``); one SRAM port gate's test enable tied
+       low (``make check-gates-fails``)
+   * - ``make check-route`` (CI)
+     - the route stage's own verdicts: unmatched constraints, unconstrained
+       endpoints, macros, supplies, unrouted nets, router violations and
+       negative slack, unless listed open
+     - r31's routed database with a macro moved, one unplaced, a supply pin
+       cut, a net's wire removed, a router marker and a broken SDC (run by
+       hand, not kept as a target)
    * - ``make check-layout``, ``make check-b1-layout``
      - placement, supplies, unrouted nets, unmatched constraints,
        unconstrained endpoints, router DRC, limits and negative slack, unless
        listed open, on A0's and on B1's routed layout
      - a layout with an unplaced macro and unrouted nets
-   * - ``make check-equivalence``
-     - the routed netlist proved equal to the RTL with scan held off
+   * - ``make check-equivalence``, ``make check-equivalence-route`` (CI)
+     - the final netlist, and in CI the route stage's, proved equal to the
+       RTL with scan held off
      - one gate swapped
    * - ``make check-equivalence-b1``
      - B1's routed netlist proved equal to B1's patched RTL
