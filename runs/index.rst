@@ -414,6 +414,17 @@ of macros, halos and keep-out.
      - not routed
      - tree 1,499 cells
      - —
+   * - `r36 <r36.rst>`_
+     - cc0f967, CI alone
+     - the gated RTL through the route stage, with its checks and proof:
+       CI passed in 24 min 0 s
+     - +0.061 (route stage)
+     - 0
+     - +0.009 (ff, route stage)
+     - as r34
+     - 0 (router)
+     - as r34
+     - —
 
 ``runs/signoff.csv`` holds the main figures of both revisions from r32,
 written by the sign-off command's ``--record`` option.
