@@ -5,8 +5,8 @@ r34: SRAM port gates above a leaf, run to the end: 162.1 mW, clock missed
 Trial B of r33 (the RTL with a gate on each SRAM port, the gates joined one
 level above a leaf of the register tree) ran on through the ECO and final
 stages in its working copy, at the pinned thread counts, so that sign-off
-could measure its power. Only sign-off's power group and the clock check were
-run on it.
+could measure its power. Sign-off's power group and the clock check were run
+on it first, then the groups and the revision B1 step named below.
 
 .. list-table::
    :header-rows: 1
@@ -69,9 +69,35 @@ gates in row channel 2 (r33). The SRAM pins came out 5.347 to 5.512 ns, 12
 ps over the limit at the latest. With the clock missed this layout is no
 release; the power figure stands for the RTL's measure.
 
-Not run on this layout: sign-off's other groups, B1, the scan shift, the
-proof of the final netlist (the routed netlist of the route stage was proved
-EQUIVALENT), and the clock check at ff.
+Sign-off's gatesim, equiv, rtl, structure and crossings groups passed on
+this layout: every bench run on the synthesized and the final netlist from
+three random starts and all ones (24 of 24), so the port gates' latches and
+the SRAM model's gated clocks start cleanly.
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 70 s
+   PASS  crossings    6 of 6 items passed, 129 s
+   PASS  equiv        6 of 6 items passed, 149 s
+   PASS  rtl          6 of 6 items passed, 196 s
+   PASS  gatesim      24 of 24 items passed, 384 s
+
+Revision B1's ECO (``make b1``) on this A0 stopped within a minute: the
+comparison found the two new registers as before, but ``framing_error``'s
+rectification came out as the new register's output alone (``net7405 takes
+0 gates from B1's cells``; on release 1.4's A0 it took 8), and the patch
+left its fix net without a driver (``eco_b1: new net b1_fix3 has no
+driver``). The ECO stage has no path yet for a rectification without gates.
+
+.. code-block:: text
+
+   eco_b1: 4 endpoints behind {u_packet.framing_error$_SDFFE_PP0P_} mended at A0 net net7405 (1 cells ahead, 3 nets tried) by B1 net u_packet.framing_error, 0 B1 cells
+   eco_b1: net7405 takes 0 gates from B1's cells
+   Error: eco_b1.tcl, 2942 eco_b1: new net b1_fix3 has no driver
+
+Not run on this layout: sign-off's other groups but those named here, the
+scan shift, the proof of the final netlist (the routed netlist of the route
+stage was proved EQUIVALENT), and the clock check at ff.
 
 .. image:: r34_routed.png
    :width: 400
