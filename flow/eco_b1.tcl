@@ -1467,9 +1467,18 @@ proc derive::build {result} {
     set output [new_name b1_fix]
     set role gate:[join [lmap instance $behind {regsub {\$.*$} $instance {}}] +]
     set before [list $gates $shared $counter]
-    emit_cone $b1_net $lines $leaves [expr {!$polarity}] $output
+    set reference [emit_cone $b1_net $lines $leaves [expr {!$polarity}] $output]
     set cone_cost [expr {[llength $gates] - [llength [lindex $before 0]]}]
     puts "eco_b1: [dict get $a0(names) $net] takes $cone_cost gates from B1's cells"
+
+    # A rectification that is a new register's output alone moves the A0 net's
+    # loads onto that register's own net (r34: framing_error on the gated A0)
+    if {$cone_cost == 0} {
+      if {$polarity == 0 || [lindex $reference 0] ne "net" || [lindex $reference 1] eq $output} {
+        error "eco_b1: [dict get $a0(names) $net] is mended by no gate and no plain net ($reference)"
+      }
+      set output [lindex $reference 1]
+    }
     lappend outputs $output $net
   }
   set flops {}

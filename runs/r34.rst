@@ -87,13 +87,28 @@ comparison found the two new registers as before, but ``framing_error``'s
 rectification came out as the new register's output alone (``net7405 takes
 0 gates from B1's cells``; on release 1.4's A0 it took 8), and the patch
 left its fix net without a driver (``eco_b1: new net b1_fix3 has no
-driver``). The ECO stage has no path yet for a rectification without gates.
+driver``). The ECO stage had no path for a rectification without gates.
 
 .. code-block:: text
 
    eco_b1: 4 endpoints behind {u_packet.framing_error$_SDFFE_PP0P_} mended at A0 net net7405 (1 cells ahead, 3 nets tried) by B1 net u_packet.framing_error, 0 B1 cells
    eco_b1: net7405 takes 0 gates from B1's cells
    Error: eco_b1.tcl, 2942 eco_b1: new net b1_fix3 has no driver
+
+Such a rectification now moves the A0 net's loads onto the new register's
+own net (``flow/eco_b1.tcl``; release 1.4's B1 has no such case, so its
+patch is unchanged). B1's ECO then built a delta of 16 cells on 27 spares
+and routed clean, but missed setup at ss by 0.173 ns: the kick change gates
+the orbit unit's write enable with a spare multiplexer, and that enable now
+also opens port 0's clock gate of each orbit SRAM, whose check comes one
+leaf level earlier than a register's. The path runs from ``orbit_we``
+(1.52 ns clock to output with four loads) through the spare ``and2`` and
+``mux2`` (2.29 ns) and repair buffers to ``u_orbit.u_ram0.u_write_gate``.
+
+.. code-block:: text
+
+   FAIL slack setup/func/slow: worst slack core_clk -0.173, link_clk 1.729, all -0.173
+   Endpoint: u_orbit.u_ram0.u_write_gate.u_cell
 
 Not run on this layout: sign-off's other groups but those named here, the
 scan shift, the proof of the final netlist (the routed netlist of the route
