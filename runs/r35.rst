@@ -58,3 +58,13 @@ first low phase of the clock on; the check found no relation between the
 registers that it could prove.
 
 Not run: routing, the ECO stage and the clock check with the copies.
+
+A second way was tried on r34's synthesis at the placement stage: after the
+first global placement, the registers of each gate of 8 to 400 registers that
+lay over 200 um from their median were drawn into a box of that reach around
+it, and placement ran again from the present places. Six gates were drawn
+(the framer's header gate, 11 of 31 registers far; the packet settings gate,
+245 of 336; each turn buffer queue gate, 12 to 23 of 33). Legalization then
+failed (DPL-0036, 1,922 um2 of cells without a place): the queue gates' boxes
+in the south band fell inside the packet unit's region, where no other cell
+may stand. Not kept; a box must leave the other regions out.
