@@ -49,7 +49,9 @@ runs it (mode replace, registers free), with the gates read as enables, with
 the reset named for two cycles (budget used up after 499 s), with registers
 paired and cloned gates allowed, and in mode settled. Each time 598 to 600
 registers of the equalizer's compression tree (``g_level[3]``) found no
-partner, also with the equalizer's own gate left single. The same check on
+partner, also with the equalizer's own gate left single, and 544 with only
+the four turn buffer queue gates copied (12 copies; that tree's latest branch
+then moved to the packet FIFO's regions, 5.887 ns on estimates). The same check on
 r34's tree-stage netlist, without copies, passed in 16 s. The copies are
 therefore not taken: a routed netlist that the check cannot prove equal to
 the RTL is no release. The copies' latches start in any state, where the one
