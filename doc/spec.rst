@@ -1451,9 +1451,9 @@ each SRAM clock pin that runs every cycle costs 2.76 mW at 100 MHz.
 
 The port gates alone reach the aim with margin: 218.8 less 57.0 mW is about
 162 mW, 26% under release 1.3. Sign-off measured 162.1 mW on the layout of
-run r34, with the SRAMs' Liberty power down from 66.5 to 7.0 mW. The other measures together would save under
-10 mW, at the cost of new trunk branches and timing on the busiest paths, so
-they are left for a later release.
+run r34, with the SRAMs' Liberty power down from 66.5 to 7.0 mW. The other
+measures together would save under 10 mW, at the cost of new trunk branches
+and timing on the busiest paths, so they are left for a later release.
 
 Per macro, port 1's clock runs in the cycles that read and port 0's in the
 cycles that write or read. The macro model keeps port 0's last select and
