@@ -1575,8 +1575,11 @@ flop 1,000 um from its set logic and B1 0.808 ns short at ss. The kick flop
 (``u_orbit.kick_turn``) is loaded from the header's kick bit when the first
 beat of a turn's first window is in the orbit unit's first stage, at the same
 edge as ``orbit_we`` for that beat. One AND gate then blocks ``orbit_we``
-ahead of all its functional loads, the macros' port-0 writes and the seeded
-mask alike (design review DR-10). The flag is loaded in order with the
+ahead of the macros' port-0 write enables and the seeded mask alike (design
+review DR-10). The port-0 selects, which also open the macros' port-0 clock
+gates, keep ``orbit_we``: a kick turn's write cycles then read port 0, and
+the gates' enable paths take no spare gate, where the gated select missed
+setup by 0.173 ns at ss through the spares (r34). The flag is loaded in order with the
 windows, so a kick turn's last window still finds it set, and the next turn's
 first window loads its own. Only a window's first beat loads it, so a readback
 marker, which travels in the same header field, never does. The flop has no

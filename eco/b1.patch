@@ -1,6 +1,7 @@
 Revision B1 changes to A0's rtl/, model/ and tb/ (diff -ru of an edited copy), applied by eco/b1.mk
 
 diff -ru a/model/htp_model.sv b/model/htp_model.sv
+diff -ru a/model/htp_model.sv b/model/htp_model.sv
 --- a/model/htp_model.sv
 +++ b/model/htp_model.sv
 @@ -1,4 +1,4 @@
@@ -208,23 +209,14 @@ diff -ru a/rtl/htp_framer.v b/rtl/htp_framer.v
 diff -ru a/rtl/htp_orbit.v b/rtl/htp_orbit.v
 --- a/rtl/htp_orbit.v
 +++ b/rtl/htp_orbit.v
-@@ -43,11 +43,12 @@
+@@ -43,6 +43,7 @@
      // Single write enable of all four macros and of the seeded mask. It is kept as one
      // net for the revision B1 change, which gates it to block a kick turn's writes.
      (* keep = "true" *) reg orbit_we;
 +    wire average_we;
  
--    assign write_select[0] = orbit_we && output_index[1:0] == 2'd0;
--    assign write_select[1] = orbit_we && output_index[1:0] == 2'd1;
--    assign write_select[2] = orbit_we && output_index[1:0] == 2'd2;
--    assign write_select[3] = orbit_we && output_index[1:0] == 2'd3;
-+    assign write_select[0] = average_we && output_index[1:0] == 2'd0;
-+    assign write_select[1] = average_we && output_index[1:0] == 2'd1;
-+    assign write_select[2] = average_we && output_index[1:0] == 2'd2;
-+    assign write_select[3] = average_we && output_index[1:0] == 2'd3;
- 
-     // Average memories
-     wire [31:0] stored0;
+     assign write_select[0] = orbit_we && output_index[1:0] == 2'd0;
+     assign write_select[1] = orbit_we && output_index[1:0] == 2'd1;
 @@ -57,7 +58,7 @@
  
      htp_sram_512x32 u_ram0 (
@@ -234,7 +226,7 @@ diff -ru a/rtl/htp_orbit.v b/rtl/htp_orbit.v
          .write_select  (write_select[0]),
          .write_address (write_address),
          .write_data    (write_data),
-@@ -68,7 +69,7 @@
+@@ -69,7 +70,7 @@
  
      htp_sram_512x32 u_ram1 (
          .clk           (clk),
@@ -243,7 +235,7 @@ diff -ru a/rtl/htp_orbit.v b/rtl/htp_orbit.v
          .write_select  (write_select[1]),
          .write_address (write_address),
          .write_data    (write_data),
-@@ -79,7 +80,7 @@
+@@ -81,7 +82,7 @@
  
      htp_sram_512x32 u_ram2 (
          .clk           (clk),
@@ -252,7 +244,7 @@ diff -ru a/rtl/htp_orbit.v b/rtl/htp_orbit.v
          .write_select  (write_select[2]),
          .write_address (write_address),
          .write_data    (write_data),
-@@ -90,7 +91,7 @@
+@@ -93,7 +94,7 @@
  
      htp_sram_512x32 u_ram3 (
          .clk           (clk),
@@ -261,7 +253,7 @@ diff -ru a/rtl/htp_orbit.v b/rtl/htp_orbit.v
          .write_select  (write_select[3]),
          .write_address (write_address),
          .write_data    (write_data),
-@@ -130,7 +131,7 @@
+@@ -134,7 +135,7 @@
          if (core_reset || clear_now) begin
              seeded <= 128'd0;
          end
@@ -270,7 +262,7 @@ diff -ru a/rtl/htp_orbit.v b/rtl/htp_orbit.v
              seeded[write_slot] <= 1'b1;
          end
      end
-@@ -173,6 +174,22 @@
+@@ -177,6 +178,22 @@
          end
      end
  
