@@ -603,6 +603,101 @@ proc balance_branches {rounds} {
   }
 }
 
+# Clock gates onto the earliest trunk net within reach
+# A gate's branch runs through the gate, and for a gate over several tap
+# regions through its driver and a region buffer as well, where a tap's runs
+# through the tap alone: on r34's placement the region buffers' inputs came
+# 1.6 ns after the taps' inputs, and those branches set the balance's target
+# 0.7 ns later than the taps' latest (r35).  Delay cells can only make a
+# branch later, so each gate listens on the trunk net, of any level, whose
+# driver's output comes earliest once the wire to the gate is counted, among
+# the nets that pass within gate_listen_reach of it; a tap's output net is
+# none of them.  Joining nets further away, level by level, loaded the spine
+# with 20 gates and made every tap 1.4 ns later (r37).  A feeder left without loads goes.
+# The gates stand at their strongest size first.
+set gate_listen_reach 500.0
+set gate_listen_wire 0.3
+proc choose_gate_nets {} {
+  global gates block branch_sizes gate_listen_reach gate_listen_wire dbu
+  foreach gate $gates {
+    $gate swapMaster [[ord::get_db] findMaster [lindex [dict get $branch_sizes sdlclkp] 0]]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  # Trunk nets: driver output arrival and the places of their pins
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clk_trunk_* $name] || [regexp {_tap[0-9]+$} $name]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    set arrival [get_property [get_pins "$name/X"] arrival_max_rise]
+    set points {}
+    foreach iterm [$net getITerms] {
+      lappend points [center $iterm]
+    }
+    lappend candidates [list $net $arrival $points]
+  }
+  set moved 0
+  foreach gate $gates {
+    set clock [$gate findITerm CLK]
+    lassign [center $clock] gate_x gate_y
+    set current [$clock getNet]
+    set best ""
+    set best_estimate inf
+    set current_estimate inf
+    foreach candidate $candidates {
+      lassign $candidate net arrival points
+      set distance inf
+      foreach point $points {
+        lassign $point x y
+        if {[$net getName] eq [$current getName] && abs($x - $gate_x) + abs($y - $gate_y) < 1.0} {
+          continue
+        }
+        set distance [expr {min($distance, abs($x - $gate_x) + abs($y - $gate_y))}]
+      }
+      set estimate [expr {$arrival + $distance / 1000.0 * $gate_listen_wire}]
+      if {[$net getName] eq [$current getName]} {
+        set current_estimate $estimate
+      }
+      if {$distance <= $gate_listen_reach && $estimate < $best_estimate} {
+        set best $net
+        set best_estimate $estimate
+      }
+    }
+    if {$best eq "" || [$best getName] eq [$current getName] || $best_estimate > $current_estimate - 0.05} {
+      continue
+    }
+    puts [format "clock trunk: %s from %s (%.3f ns) to %s (%.3f ns)" [$gate getName] [$current getName] \
+      $current_estimate [$best getName] $best_estimate]
+    $clock disconnect
+    $clock connect $best
+    incr moved
+    set driver [$current getFirstOutput]
+    set loads 0
+    foreach iterm [$current getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0 && $driver ne "NULL"} {
+      set driver_inst [$driver getInst]
+      odb::dbInst_destroy $driver_inst
+      odb::dbNet_destroy $current
+      set index 0
+      foreach candidate $candidates {
+        if {[lindex $candidate 0] eq $current} {
+          set candidates [lreplace $candidates $index $index]
+          break
+        }
+        incr index
+      }
+    }
+  }
+  puts "clock trunk: $moved of [llength $gates] clock gates listen on an earlier trunk net"
+}
+
 # Cells of the core_clk tree: buffers, delay cells and clock gates behind the port
 proc core_clock_cells {} {
   set cells {}

@@ -135,9 +135,17 @@ foreach {iterm root} $sram_clocks {
     [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
-# SRAM port gates onto the input net of the nearest leaf's buffer
-# The gate takes about a leaf buffer's delay, so the SRAM pin behind it is
-# clocked with the registers of that leaf.
+# SRAM port gates onto the input net of the nearest leaf's buffer's parent
+# The gate at sdlclkp_1 took 0.46 ns into its SRAM pin, 0.15 ns more than a
+# leaf buffer, and hanging one level above a leaf it clocked its SRAM up to
+# 0.16 ns after the registers of its tap: once the gated regions' branches came
+# early (r37), these 24 pins were the latest of the routed tree, and the ECO
+# stage's balance, which can delay them but not speed them up, spread from
+# 0.46 to 0.94 ns in three rounds.  At sdlclkp_4 and two levels above a leaf,
+# inside the tap's own tree but not on the trunk, the gate comes early and the
+# balance gives it delay cells like any branch.
+set sram_gate_levels 2
+set sram_gate_master sky130_fd_sc_hd__sdlclkp_4
 foreach {iterm root} $sram_gates {
   lassign [[$iterm getInst] getLocation] gate_x gate_y
   set best $root
@@ -151,14 +159,19 @@ foreach {iterm root} $sram_gates {
     }
   }
   set parent $best
-  foreach driver [$best getITerms] {
-    if {[$driver isOutputSignal]} {
-      set input [[$driver getInst] findITerm A]
-      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-        set parent [$input getNet]
-      }
+  for {set level 0} {$level < $sram_gate_levels} {incr level} {
+    set driver [$parent getFirstOutput]
+    if {$driver eq "NULL" || [string match clk_trunk_* [[$driver getInst] getName]] ||
+        ![regexp {__clk(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+      break
     }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set parent [$input getNet]
   }
+  [$iterm getInst] swapMaster [[ord::get_db] findMaster $sram_gate_master]
   $iterm connect $parent
   puts [format "cts: %s on %s above leaf %s, driver %.0f um away" [[$iterm getInst] getName] [$parent getName] \
     [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
@@ -176,6 +189,7 @@ repair_design
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+choose_gate_nets
 balance_branches 12
 
 # The balanced tree is kept from resizing by later repair, whose new sizes
