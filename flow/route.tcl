@@ -40,13 +40,17 @@ global_route -allow_congestion -congestion_report_file $congestion_report
 
 # Timing repair on the global routes
 # Each round's reroute moves wires that the repair did not see, so a second
-# round mends what the first one's reroute broke.
+# round mends what the first one's reroute broke, and further rounds, with
+# setup in hand, what is still short after the second (settings).
 estimate_parasitics -global_routing
 puts "route: at global route [clock_slack_line func_slow max]"
-foreach round {1 2} {
+set round 0
+set round_margin $setup_margin
+while {1} {
+  incr round
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin $round_margin
   repair_timing -hold -hold_margin $route_hold_margin
   set_placement_padding -masters $spare_tie -left 1 -right 1
   detailed_placement
@@ -54,6 +58,13 @@ foreach round {1 2} {
   estimate_parasitics -global_routing
   puts "route: after repair round $round [clock_slack_line func_slow max]"
   puts "route: after repair round $round [clock_slack_line func_fast min]"
+  if {$round >= $route_repair_rounds ||
+      ($round >= 2 && [sta::worst_slack -max -scene func_slow] >= 0.0)} {
+    break
+  }
+  if {$round >= 2} {
+    set round_margin $route_late_setup_margin
+  }
 }
 
 # Antennas

@@ -317,6 +317,13 @@ set route_clock_layer_min met2
 set setup_margin 0.0
 set cts_hold_margin 0.10
 set route_hold_margin 0.05
+# The route stage repairs in two rounds, and in up to two more, with this much
+# setup in hand, while the reroute of the last leaves a setup miss at ss: on
+# the gated netlist with its gates on earlier trunk nets the second round's
+# reroute left a divider path 0.051 ns short, 0.024 ns after detailed
+# routing (r37).
+set route_repair_rounds 4
+set route_late_setup_margin 0.03
 
 # Global routing
 # The adjustments of 0.6, 0.45, 0.2 and 0.15 that halve detailed routing on
