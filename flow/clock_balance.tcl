@@ -22,8 +22,10 @@ set balance_pad_cells {
   sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1
 }
 
-# Rounds, each routed and extracted
-set clock_balance_passes 5
+# Rounds, each routed and extracted; they stop once the tree meets the
+# targets.  With the gates on earlier trunk nets five rounds ended 0.376 ns
+# apart at ss, with every branch 0.05 ns later a round (r37).
+set clock_balance_passes 8
 
 # The targets stay this far below the insertion limit of the clock check
 # (flow/clock_targets.tcl): the slow aim that a branch may miss by (0.06),
