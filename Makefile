@@ -56,8 +56,8 @@ PDN_INPUTS := flow/settings.tcl flow/pdn.tcl $(FLOW)/1_floorplan.odb
 PLACE_INPUTS := flow/settings.tcl flow/layer_rc.tcl flow/place.tcl flow/regions.tcl flow/spares.tcl flow/scan_stitch.tcl $(SDC) $(VIEWS) $(FLOW)/2_pdn.odb
 MODE_SDCS := constraints/func.sdc constraints/shift.sdc
 CTS_INPUTS := flow/settings.tcl flow/layer_rc.tcl flow/cts.tcl flow/clock_trunk.tcl $(MODE_SDCS) $(VIEWS) $(FLOW)/3_place.odb
-ROUTE_INPUTS := flow/settings.tcl flow/layer_rc.tcl flow/route.tcl $(MODE_SDCS) $(VIEWS) $(FLOW)/4_cts.odb
-ECO_INPUTS := flow/settings.tcl flow/layer_rc.tcl flow/extraction.tcl flow/eco.tcl flow/clock_balance.tcl flow/clock_targets.tcl $(MODE_SDCS) $(VIEWS) $(FLOW)/5_route.odb
+ROUTE_INPUTS := flow/settings.tcl flow/layer_rc.tcl flow/detours.tcl flow/route.tcl $(MODE_SDCS) $(VIEWS) $(FLOW)/4_cts.odb
+ECO_INPUTS := flow/settings.tcl flow/layer_rc.tcl flow/extraction.tcl flow/detours.tcl flow/eco.tcl flow/clock_balance.tcl flow/clock_targets.tcl $(MODE_SDCS) $(VIEWS) $(FLOW)/5_route.odb
 FINAL_INPUTS := flow/settings.tcl flow/layer_rc.tcl flow/extraction.tcl flow/finish.tcl flow/final_check.tcl $(MODE_SDCS) $(VIEWS) $(FLOW)/5_eco.odb
 GDS_INPUTS := flow/gds.py $(FLOW)/final.def $(VIEWS)
 

@@ -30,6 +30,7 @@ set block [ord::get_db_block]
 file mkdir $flow_dir/reports $flow_dir/logs
 
 source flow/extraction.tcl
+source flow/detours.tcl
 
 # Slew, capacitance and fanout violations of each scene, as one line and a total
 proc limit_line {label} {
@@ -265,6 +266,7 @@ proc round_finish {label} {
   global_connect
   set round_drc $flow_dir/reports/eco_drc_round.rpt
   detailed_route -output_drc $round_drc -droute_end_iter $route_iterations
+  reroute_detours $round_drc "eco: $label"
 
   # Antennas left on the detailed routes
   set round_antenna_report $flow_dir/reports/eco_antenna_round.rpt

@@ -26,6 +26,7 @@ foreach {scene mode corner} $scenes {
 }
 set_mode func
 source flow/layer_rc.tcl
+source flow/detours.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $route_clock_layer_min-$clock_layer_max
 # Tie cells keep a site free on each side in every legalization, repair's own too
@@ -84,66 +85,18 @@ if {$antennas_routed > 0} {
   set antennas_routed [diode_round $drc_report $flow_dir/reports/antenna.rpt]
 }
 
-# Nets led round a crowded channel mouth
-# The global route counts row channel 1's west mouth about 35% over its
-# capacity on every gcell row, where detailed routing lays the wires without
-# violations.  A net that a repair round adds there is led round the orbit
-# column, and no later round routes it again (release 1.3: 2,499 um of wire
-# for the 258 um span into load_slew17720).  Routed again on the drawn wires,
-# such nets take the short way, so every net whose wire is over three times
-# the half perimeter of its pins and 1 mm longer is routed again.  The
-# congestion report stays that of the repair rounds.
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set detours [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" || \
-      [$net getITermCount] < 2} {
-    continue
-  }
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set length [[$net getWire] getLength]
-  if {$length > 3 * $span && $length > $span + 1000 * $dbu} {
-    dict set detours $net [list $span $length]
-  }
-}
-if {[dict size $detours]} {
-  file copy -force $congestion_report $congestion_report.rounds
 
-  # The router takes a net as changed once one of its pins is connected again
-  global_route -start_incremental
-  foreach net [dict keys $detours] {
-    odb::dbWire_destroy [$net getWire]
-    $net clearGuides
-    foreach iterm [$net getITerms] {
-      if {![[$iterm getInst] isDoNotTouch]} {
-        $iterm disconnect
-        $iterm connect $net
-        break
-      }
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $drc_report -droute_end_iter $route_iterations
+# Nets led round a crowded channel mouth (flow/detours.tcl)
+# The congestion report stays that of the repair rounds.
+file copy -force $congestion_report $congestion_report.rounds
+if {[reroute_detours $drc_report route]} {
   set antennas_routed [check_antennas -report_file $flow_dir/reports/antenna.rpt]
   if {$antennas_routed > 0} {
     set antennas_routed [diode_round $drc_report $flow_dir/reports/antenna.rpt]
   }
-  file rename -force $congestion_report.rounds $congestion_report
-  dict for {net figures} $detours {
-    lassign $figures span length
-    puts [format "route: detour %s, span %.1f um, wire %.1f um, now %.1f um" [$net getName] [expr {$span / double($dbu)}] \
-      [expr {$length / double($dbu)}] [expr {[[$net getWire] getLength] / double($dbu)}]]
-  }
 }
+file rename -force $congestion_report.rounds $congestion_report
 
 write_db $flow_dir/5_route.odb
 write_def $flow_dir/5_route.def
