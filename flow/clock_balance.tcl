@@ -51,7 +51,9 @@ set balance_late_margin 0.05
 # to 14 ps (r20), and a round that changes a tree that meets them can only
 # make it worse: r22's trial read 5.471 ns at the latest pin and 0.271 ns of
 # skew after its fourth round, and 5.549 ns after the fifth.
-set balance_final_allowance {insertion 0.02 skew_slow 0.02 skew_fast 0.01}
+# At ff the final stage moved the skew by 12 ps after a round that met the
+# targets (r37's trial: 0.126 to 0.138 ns), so ff keeps 15 ps in hand.
+set balance_final_allowance {insertion 0.02 skew_slow 0.02 skew_fast 0.015}
 
 # Kinds tried in place on a branch that misses, each round
 set balance_trials 6
@@ -579,6 +581,36 @@ proc balance_round_extracted {label {exact 0}} {
       }
       balance_insert_chain $inst [list $kind] [incr ::balance_serial]
       incr added
+    } elseif {$need > $aim_slow / 2 && [llength $chain] && !$beyond} {
+      # An early branch with delay cells, short of the target by less than a
+      # cell: the delay cell next to its input takes the kind whose delay
+      # comes nearest to its own plus the need, whatever its width, and
+      # legalization makes room.  Left as it was when the kinds that fit in
+      # place did not reach, a turn-queue region came 0.10 ns early at ss and
+      # 0.055 ns at ff through the last four rounds and set the skew at ff
+      # (r37).
+      set last [lindex $chain end]
+      set last_kind [[$last getMaster] getName]
+      set own [expr {[dict exists $delays $last_kind] ? [lindex [dict get $delays $last_kind] 0] : 0.0}]
+      set wanted [expr {$own + $need}]
+      set kind ""
+      foreach cell [dict keys $delays] {
+        set cell_slow [lindex [dict get $delays $cell] 0]
+        if {$cell eq $last_kind || $cell_slow <= $own} {
+          continue
+        }
+        set miss [expr {abs($cell_slow - $wanted)}]
+        if {$kind eq "" || $miss < $kind_miss} {
+          set kind $cell
+          set kind_miss $miss
+        }
+      }
+      if {$kind ne "" && $kind_miss < $need} {
+        $last swapMaster [[ord::get_db] findMaster $kind]
+        incr swapped
+      } else {
+        incr left
+      }
     } elseif {$need > $aim_slow / 2 && ![llength $chain] && !$beyond} {
       # A size down of the branch's own cell
       set master [[$inst getMaster] getName]
