@@ -449,25 +449,34 @@ channel and every row channel; a spine down the first column channel, with a
 buffer at every second row channel, that feeds the row ribs; and clkbuf_16
 taps every 370 um along the ribs and every 250 um along the west strip.
 Registers hang on the nearest tap. A clock gate moves to the middle of its
-registers; one within 40 um of its tap's rib listens on the rib's net (the
-packet FIFO's sixteen entry gates in the south band), the others on a feeder
-buffer beside the tap. A gate whose registers lie in more than one tap region
-keeps synthesis's size and drives a clkbuf_16 beside it, which feeds one
-region buffer in each region; the other gates become ``sdlclkp_4``, and taps
-and region buffers stay clkbuf_16. The tree builder grows a tree below each
+registers and becomes ``sdlclkp_4``. A gate whose registers lie in more than
+one tap region drives a clkbuf_16 beside it, which feeds one region buffer in
+each region; taps and region buffers stay clkbuf_16. Each gate then listens
+on the trunk net, of any level but a tap's output, whose driver's output
+comes earliest on placement estimates once 0.3 ns a millimetre is counted
+for the wire to the gate, among the nets with a pin within 500 um of it, and
+a feeder left without loads goes (from run r37 on). Before, a gate listened
+on its tap's rib or on a feeder beside the tap, and a gate over several
+regions kept synthesis's size: its far regions then came behind the gate, the
+driver and the region buffer, 1.6 ns after the taps' inputs on the gated
+RTL's placement, and set the balance's target 0.73 ns later than the taps'
+latest (r34, r37). The tree builder grows a tree below each
 tap, gate and region buffer, from clkbuf_16 and clkbuf_8 cells in clusters
 of at most 30 sinks within 250 um, and gives ``link_clk`` a tree of its own
 the same way. The SRAM clock pins are taken off before the trees are built
 and then joined to the nearest ungated leaf net of their clock, and the
 trees' nets get no non-default rule. With the port gates, the gate's clock
 input is taken off instead, the gate is placed beside its SRAM pin, and after
-the trees are built it joins the input net of the leaf buffer nearest to it,
-one level above the leaf nets.
+the trees are built it becomes ``sdlclkp_4`` and joins the net two levels
+above the nearest leaf net, within its tap's tree (one level above, at
+synthesis's ``sdlclkp_1``, before run r37: there the 24 port gates were the
+latest pins of the routed tree, and the ECO stage's balance can delay a
+branch but not speed it up).
 
 The 138 branches of ``core_clk`` (taps, gates and region buffers) are
 balanced twice with delay cells ahead of them. The tree stage balances them
-on estimates. The ECO stage balances them again in five rounds on the routed
-layout (``flow/clock_balance.tcl``), each round routed and extracted as
+on estimates. The ECO stage balances them again in up to eight rounds (five
+before run r37) on the routed layout (``flow/clock_balance.tcl``), each round routed and extracted as
 sign-off extracts. A branch misses when its middle arrival lies more than
 0.03 ns from the target at ss or 0.015 ns at ff (early), or when its latest
 pin lies later than 5.45 ns at ss, 0.05 ns inside the insertion target. A
@@ -479,9 +488,18 @@ ahead of it where the row has room, and the next round's extraction judges
 the change. Where taking a late branch's last delay cell out would make it
 early by more than it is late, the cell takes the kind whose delay comes
 nearest to its own less the lateness instead, so that no branch swings
-between two states a round apart. The rounds stop once the routed reading
-lies 0.02 ns inside the insertion limits and 0.02 ns (ss) and 0.01 ns (ff)
-inside the skew limits, the allowance that the final stage takes. The last
+between two states a round apart. Likewise, a branch with delay cells that
+comes early by less than a cell gives the cell next to its input the slower
+kind whose delay comes nearest to its own plus the need (from run r37 on:
+left as it was, a turn-queue region stayed 0.10 ns early through four
+rounds and set the skew at ff). The rounds stop once the routed reading
+lies 0.02 ns inside the insertion limits and 0.02 ns (ss) and 0.015 ns (ff)
+inside the skew limits, the allowance that the final stage takes (it moved
+the skew at ff by 12 ps in r37's trial; the allowance at ff was 0.01 ns
+before). Each round's routing, like the route stage's, routes again every
+net that its detailed route laid over three times its pins' half perimeter
+and 1 mm longer (``flow/detours.tcl``; r37's second run ended its ECO stage
+with 16 limit violations behind one such detour). The last
 round makes only the changes of kind, whose reading holds. The target is the latest branch without delay cells, and at most
 5.40 ns at ss, 0.10 ns inside the insertion target: a branch may miss it by
 its aim of 0.06 ns, its pins spread by about 0.02 ns, and the final stage
@@ -1464,10 +1482,12 @@ runs at up to 0.47 of the cycles on the orbit macros and 0.07 on the turn
 buffer's. With the duties above, the orbit macros save 4 x 2.76 x (0.53 +
 0.76) = 14.3 mW and the turn buffer's 42.7 mW.
 
-The gates stand beside their SRAM's clock pin and take their clock one level
-above the nearest leaf of the register tree, so that the gate's own delay
-takes the place of a leaf buffer's and the SRAM stays clocked with the
-registers around it. As branches of the trunk (run r33, trial A) the 24 gates
+The gates stand beside their SRAM's clock pin and take their clock within
+the register tree of the nearest tap, so that the gate's own delay takes the
+place of the leaf buffers' and the SRAM stays clocked with the registers
+around it: one level above the nearest leaf at synthesis's ``sdlclkp_1`` up
+to run r34, two levels above it at ``sdlclkp_4`` from run r37 on (Clock
+trees). As branches of the trunk (run r33, trial A) the 24 gates
 and their delay cells made every routed branch 0.4 to 0.7 ns later.
 
 The RTL with the port gates passes the bench, mutants and coverage, and its
@@ -1480,8 +1500,13 @@ balance cannot take that back. Which gate it is depends on the placement
 (the turn buffer's queue, the equalizer's taps, the packet FIFO). A copy of
 each such gate in each of its regions brought the whole tree 0.5 ns earlier
 than release 1.4's at the tree stage, but the equivalence check could not
-prove the copies (run r35). Release 2.0 waits for a tree that reaches such
-regions as early as a tap's with a netlist that the check proves.
+prove the copies (run r35). With each gate on the earliest trunk net within
+reach (Clock trees, run r37) the tree reaches them early without copies, and
+the routed insertion met its target at ss (5.037 to 5.418 ns), but the ECO
+stage's balance does not converge on that tree: its gated region branches
+swing by 0.2 to 0.46 ns from round to round, and the target jumps when one
+without delay cells drifts late; one of four routed balances met the skew
+targets (r37). Release 2.0 waits for a balance that converges on this tree.
 
 Spare cells
 -----------

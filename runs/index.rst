@@ -425,6 +425,19 @@ of macros, halos and keep-out.
      - 0 (router)
      - as r34
      - —
+   * - `r37 <r37.rst>`_
+     - 47424ec, 2ee26bf, 5171dcb
+     - each gate on its earliest trunk net: insertion met in the first run
+       (5.037 to 5.418 ns at ss), skew not (0.381, 0.430 ns at ss in the
+       first and third runs); one trial met every clock target; route and
+       ECO stages clean from 5171dcb
+     - +0.475 / +1.700 (third, ECO)
+     - 0
+     - +0.051 (ff, third, ECO)
+     - as r34
+     - 0 (router)
+     - as r34
+     - —
 
 ``runs/signoff.csv`` holds the main figures of both revisions from r32,
 written by the sign-off command's ``--record`` option.
