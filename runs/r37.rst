@@ -246,3 +246,28 @@ CI
 A0 through the route stage with its checks, 23 passed, the floorplan check,
 the early constraint check and the proof of the routed netlist,
 EQUIVALENT); the third run's last minutes shared the machine with it.
+
+Revision B1 on the third run's A0
+=================================
+
+``make b1 check-b1-layout`` in the third run's build folder, with B1's
+change as it stands (eco/b1.patch of 8eea70c: the kick gates the orbit
+macros' port-0 write enables and the seeded mask instead of the port
+selects), stopped in the ECO's derivation of the change, before any spare
+was placed:
+
+.. code-block:: text
+
+   eco_b1: 11154 endpoints compared, 110 differ, 2 new registers: {u_packet.framing_error$_SDFFE_PP0P_} {u_orbit.kick_turn$_DFFE_PP_}
+   Error: eco_b1.tcl, 1514 derive: no A0 net mends the 110 endpoints behind {u_orbit.kick_turn$_DFFE_PP_} (29 nets tried), such as E:u_orbit.u_ram3.u_sram/web0 E:u_orbit.u_ram2.u_sram/web0 E:u_orbit.u_ram0.u_sram/web0
+
+The derivation rectifies all endpoints behind a new register at one A0 net
+in the fan-in of every one of them (within 16 cells of the first four); on
+this A0 no such net of the 29 nearest flips all 110 (the four macros' port-0
+write enables, their masks and the seeded mask) as B1 needs. Not read
+further: whether A0's netlist carries the write enable as one net once the
+port gates are in, and whether the change needs a rectification per group
+of endpoints. B1 of this RTL was checked at the source only (sign-off's lock,
+design, bench, coverage and mutants groups, and the kick runs), in the
+session of 8eea70c. So ``make signoff`` on main now stops at B1 as well,
+once A0's clock check passes.
