@@ -263,11 +263,15 @@ was placed:
 
 The derivation rectifies all endpoints behind a new register at one A0 net
 in the fan-in of every one of them (within 16 cells of the first four); on
-this A0 no such net of the 29 nearest flips all 110 (the four macros' port-0
-write enables, their masks and the seeded mask) as B1 needs. Not read
-further: whether A0's netlist carries the write enable as one net once the
-port gates are in, and whether the change needs a rectification per group
-of endpoints. B1 of this RTL was checked at the source only (sign-off's lock,
+this A0 no such net of the 29 nearest flips all 110 (the four macros'
+port-0 write enables and the seeded mask's registers) as B1 needs. Read from
+the RTL (``htp_orbit``, ``htp_sram_512x32``), not yet from A0's netlist: the
+net that B1 gates, ``orbit_we``, is a register whose output A0 also uses for
+the port selects (``csb0``) and the port-0 gates' enables, which B1 leaves as
+they are, so the change would need one rectification on the write enables'
+branch and one on the seeded mask's, where the derivation makes one per
+group of endpoints behind a new register. With the kick on the port selects
+(before 8eea70c) one net, ``orbit_we``, served them all. B1 of this RTL was checked at the source only (sign-off's lock,
 design, bench, coverage and mutants groups, and the kick runs), in the
 session of 8eea70c. So ``make signoff`` on main now stops at B1 as well,
 once A0's clock check passes.
