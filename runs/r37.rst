@@ -192,8 +192,23 @@ Not run on the second and third runs: sign-off's groups, the proof of the
 final netlist, the scan shift, B1, the views and the power group (the RTL
 and its port gates are r34's, whose 162.12 mW was measured on r34's layout).
 
-What the four routed balances show
-==================================
+Trial: the third run without the early-branch rule (working copy)
+-----------------------------------------------------------------
+
+The third run's routed database, with 5171dcb's rule for early branches with
+delay cells taken out (the ff allowance of 0.015 ns kept), at four threads:
+the balance read the second run's figures round for round (its rounds change
+clock nets only, which the detour fix left alone) and ended at 0.232 ns (ss)
+and 0.158 ns (ff) after eight rounds; the ECO's repair rounds left no limit
+violation. The clock check met ss and missed skew at ff:
+
+.. code-block:: text
+
+   ss core_clk all pins 10634 insertion min 5.159 max 5.395 (limit 5.50) skew 0.235 (limit 0.30) met
+   ff core_clk all pins 10634 insertion min 1.799 max 1.972 (limit 2.30) skew 0.173 (limit 0.15) FAIL skew
+
+What the routed balances show
+=============================
 
 .. list-table::
    :header-rows: 1
@@ -218,6 +233,10 @@ What the four routed balances show
      - 8
      - 5.156 to 5.586 ns, 0.430 ns
      - 0.191 ns
+   * - trial: third's route without the early-branch rule
+     - 8
+     - 5.159 to 5.395 ns, 0.235 ns
+     - 0.173 ns
 
 With each gate on its earliest trunk net the tree stage reaches every
 branch 0.7 ns earlier than r34's, and the routed insertion met its target in
@@ -225,8 +244,10 @@ the first run, which release 2.0 needs. But the routed balance on this tree
 does not converge: the gated region branches, each behind a gate and a long
 wire, swing by 0.2 to 0.46 ns from round to round, and the target, the
 latest branch without delay cells, jumps when such a branch drifts late
-(third run, seventh round). One of four balances met the targets, and the
-run that met did so on a route stage that fails its own slack check. The
+(third run, seventh round). One of five balances met the targets, and the
+run that met did so on a route stage that fails its own slack check; on the
+route that passes its check, the balance without the early-branch rule met
+ss but not ff, and with it met neither. The
 next step is a target that holds from round to round (a late branch without
 delay cells made faster by its driver, or kept out of the target while it
 swings) and a reading of why the region branches swing, before the release
