@@ -488,11 +488,11 @@ ahead of it where the row has room, and the next round's extraction judges
 the change. Where taking a late branch's last delay cell out would make it
 early by more than it is late, the cell takes the kind whose delay comes
 nearest to its own less the lateness instead, so that no branch swings
-between two states a round apart. Likewise, a branch with delay cells that
-comes early by less than a cell gives the cell next to its input the slower
-kind whose delay comes nearest to its own plus the need (from run r37 on:
-left as it was, a turn-queue region stayed 0.10 ns early through four
-rounds and set the skew at ff). The rounds stop once the routed reading
+between two states a round apart. A branch with delay cells that comes
+early by less than a cell keeps them when no kind that fits in place
+reaches: a rule that gave its last cell a slower kind, whatever its width,
+ended the same route at 0.430 ns of skew at ss and 0.191 ns at ff, against
+0.235 and 0.173 ns without it (run r37), and was taken out. The rounds stop once the routed reading
 lies 0.02 ns inside the insertion limits and 0.02 ns (ss) and 0.015 ns (ff)
 inside the skew limits, the allowance that the final stage takes (it moved
 the skew at ff by 12 ps in r37's trial; the allowance at ff was 0.01 ns

@@ -581,36 +581,6 @@ proc balance_round_extracted {label {exact 0}} {
       }
       balance_insert_chain $inst [list $kind] [incr ::balance_serial]
       incr added
-    } elseif {$need > $aim_slow / 2 && [llength $chain] && !$beyond} {
-      # An early branch with delay cells, short of the target by less than a
-      # cell: the delay cell next to its input takes the kind whose delay
-      # comes nearest to its own plus the need, whatever its width, and
-      # legalization makes room.  Left as it was when the kinds that fit in
-      # place did not reach, a turn-queue region came 0.10 ns early at ss and
-      # 0.055 ns at ff through the last four rounds and set the skew at ff
-      # (r37).
-      set last [lindex $chain end]
-      set last_kind [[$last getMaster] getName]
-      set own [expr {[dict exists $delays $last_kind] ? [lindex [dict get $delays $last_kind] 0] : 0.0}]
-      set wanted [expr {$own + $need}]
-      set kind ""
-      foreach cell [dict keys $delays] {
-        set cell_slow [lindex [dict get $delays $cell] 0]
-        if {$cell eq $last_kind || $cell_slow <= $own} {
-          continue
-        }
-        set miss [expr {abs($cell_slow - $wanted)}]
-        if {$kind eq "" || $miss < $kind_miss} {
-          set kind $cell
-          set kind_miss $miss
-        }
-      }
-      if {$kind ne "" && $kind_miss < $need} {
-        $last swapMaster [[ord::get_db] findMaster $kind]
-        incr swapped
-      } else {
-        incr left
-      }
     } elseif {$need > $aim_slow / 2 && ![llength $chain] && !$beyond} {
       # A size down of the branch's own cell
       set master [[$inst getMaster] getName]
