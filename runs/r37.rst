@@ -16,7 +16,7 @@ unless it says working copy.
 Trials on r34's placement (working copies, an earlier machine)
 ==============================================================
 
-Their logs were on the build machine of the session before, which was
+Their logs were on an earlier build machine, which was
 replaced; the figures below are those read then, and no file of theirs is
 kept.
 
@@ -266,7 +266,10 @@ CI
 11 min 10 s (sign-off's lock, design, bench, coverage and mutants groups,
 A0 through the route stage with its checks, 23 passed, the floorplan check,
 the early constraint check and the proof of the routed netlist,
-EQUIVALENT); the third run's last minutes shared the machine with it.
+EQUIVALENT); the third run's last minutes shared the machine with it. On
+9fac194 (records only since 5171dcb) it passed again in 11 min 4 s, beside
+the trial above at four threads. 39aa1d7 then took the early-branch rule out
+of the balance, which CI does not run (the ECO stage is ``make signoff``'s).
 
 Revision B1 on the third run's A0
 =================================
@@ -293,6 +296,6 @@ they are, so the change would need one rectification on the write enables'
 branch and one on the seeded mask's, where the derivation makes one per
 group of endpoints behind a new register. With the kick on the port selects
 (before 8eea70c) one net, ``orbit_we``, served them all. B1 of this RTL was checked at the source only (sign-off's lock,
-design, bench, coverage and mutants groups, and the kick runs), in the
-session of 8eea70c. So ``make signoff`` on main now stops at B1 as well,
+design, bench, coverage and mutants groups, and the kick runs), on
+8eea70c. So ``make signoff`` on main now stops at B1 as well,
 once A0's clock check passes.
