@@ -284,7 +284,8 @@ payload. Words are sent one per ``link_clk`` cycle with ``out_valid`` high.
      - a register value, or a record word
    * - 3
      - status
-     - 31:28 = Eh, 11:0 = record index: this record word is not valid
+     - 31:28 = Eh, 27:12 = 0, 11:0 = record index: this record word is not
+       valid
 
 A completed window gives one header and then its 16 data words, in order. Other
 words may come between them. Windows leave in the order they arrived.
@@ -336,14 +337,16 @@ Readback
 ========
 
 A read request gives one readback word with the register's value after all
-earlier configuration beats. Up to four read words wait in a queue; a request
-that finds the queue full is lost and counted in STATUS.dropped. Register
-values and record words are both readback words, so a read request is answered
-only while no record stream is pending or running. A request that arrives
+earlier configuration beats (TURN and STATUS: see Resets). Up to four read
+words wait in a queue; a request that finds the queue full is lost and counted
+in STATUS.dropped. Register values and record words are both readback words,
+so a read request is answered only while no record stream is pending or
+running. A request that arrives
 after a READBACK write and before that stream's last word has left the turn
 buffer is lost and counted in STATUS.dropped. Reads queued before a READBACK
 write leave before the stream, so words always leave in the order of their
-requests.
+requests. A count of 0 sends no word; a read request up to 26 core cycles
+after such a write is lost and counted.
 
 A write to READBACK starts a stream of record words r = first, first + 1, and
 so on modulo 4,096, for the given count. A new write replaces a stream that is
@@ -459,8 +462,9 @@ Resets
      - the link domain leaves reset at the second rising ``link_clk`` edge and
        then waits until it has seen the core side empty its write side; the
        core side resumes with the next window header that is ready after it
-       has seen the release (two core edges later); data words of a window
-       whose header was dropped are dropped too
+       has seen the release (two or three core edges after the link domain
+       leaves reset); data words of a window whose header was dropped are
+       dropped and counted
 
 Words that are already in the FIFO when ``link_rst_n`` falls, and words
 written in the two or three core cycles before the core side sees the link
@@ -473,8 +477,9 @@ so a marker there makes the turn counter 1. ``freeze`` sampled with
 ``turn_marker`` only sets freeze pending, so the turn that begins there is
 still recorded. An ARM write wins over ``freeze`` in the same cycle and clears
 freeze pending. A TURN or STATUS read returns the value after every earlier
-beat and marker, including those of its own cycle. The first window after
-reset has sequence count 0. CLEAR_DROPPED keeps a word dropped in its own
+beat, marker and freeze, including those of its own cycle, and STATUS.dropped
+as counted up to the core edge after the one that takes the read's beat. The
+first window after reset has sequence count 0. CLEAR_DROPPED keeps a word dropped in its own
 cycle. A READBACK count above 4,096 wraps past index 4,095 and reads part
 of the record twice.
 
@@ -482,4 +487,5 @@ When both resets are low together, as at power-up, the link side counts the
 core reset as the write side's flush, so either may be released first.
 ``out_valid`` falls within four link cycles of the first core edge that samples
 ``rst_n`` low. The core side sees a link reset's release two or three core
-edges after it, depending on the synchronizer.
+edges after the link domain leaves reset (the second rising ``link_clk`` edge
+after ``link_rst_n`` rises), depending on the synchronizer.

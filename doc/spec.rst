@@ -410,9 +410,9 @@ Reset of the link domain alone
   keeps processing windows and updating averages, sees the link reset through
   its synchronizer, holds its write pointer at 0 and drops every finished
   word, counting it in the status register. After the link reset ends (as seen
-  in the core domain) it drops the rest of the window in progress and resumes
-  with the next header, so the serializer never receives data words without
-  their header. Readback words finished after that point are sent.
+  in the core domain) the rest of the window in progress is dropped and
+  counted, and it resumes with the next header, so the serializer never
+  receives data words without their header. Readback words finished after that point are sent.
 
 ``rst_n`` must be low for at least four core cycles and ``link_rst_n`` for at
 least four link cycles, so that each reset is seen across the crossing while
