@@ -234,8 +234,57 @@ $(FLOW)/views_out/htp_core_ff_n40C_1v95.lib: $(FLOW)/6_final.odb flow/views.tcl
 	$(call write_views,$(FLOW),fast,)
 
 $(HANDOFF)/htp_core.lef: $(FLOW)/views_out/htp_core.lef $(FLOW)/views_out/htp_core_ss_100C_1v60.lib \
-    $(FLOW)/views_out/htp_core_ff_n40C_1v95.lib $(FLOW)/final.gds $(FLOW)/final.v
+    $(FLOW)/views_out/htp_core_ff_n40C_1v95.lib $(FLOW)/final.gds $(FLOW)/final.v $(FLOW)/views_out/abstract_check.txt
 	$(call copy_views,$(FLOW),$(HANDOFF))
+
+# Check of the abstract in folder $(1)/views_out against the GDS of folder $(1) (scripts/check_abstract.py): nothing
+# in the PLL corner on any layer, li1 to met4 closed outside it but for a gap round each pin, met5 obstructed by the
+# drawn grid alone, the outline without the corner as OVERLAP, every drawn shape obstructed or a pin. The report is
+# kept only when the check passes.
+KEEPOUT_SIZE := $(shell sed -n 's/^set keepout_size //p' flow/settings.tcl)
+abstract_check = $(PYTHON_EXE) scripts/check_abstract.py $(1) $(2) --keepout $(KEEPOUT_SIZE) --report $(3)
+define check_abstract
+	$(call abstract_check,$(1)/views_out/htp_core.lef,$(1)/final.gds,$(1)/views_out/abstract_check.txt.new)
+	mv $(1)/views_out/abstract_check.txt.new $(1)/views_out/abstract_check.txt
+endef
+
+.PHONY: check-abstract check-abstract-fails
+check-abstract: $(FLOW)/views_out/abstract_check.txt
+
+$(FLOW)/views_out/abstract_check.txt: $(FLOW)/views_out/htp_core.lef $(FLOW)/final.gds scripts/check_abstract.py
+	$(call check_abstract,$(FLOW))
+
+# The same check must refuse copies of A0's abstract with every layer closed over the whole block (the form of
+# releases 1.0 to 1.4), with a met2 obstruction and a pin inside the corner, with met3 left open, and with a line
+# that it does not know
+ABSTRACT_BAD := $(FLOW)/views_out/fails
+ABSTRACT_GOOD := $(FLOW)/views_out/htp_core.lef
+check-abstract-fails: $(FLOW)/views_out/abstract_check.txt
+	@mkdir -p $(ABSTRACT_BAD)
+	@awk '/^  SIZE/ { size = $$2 " " $$4 } \
+	  /^  OBS$$/ { print; skip = 1; count = split("li1 met1 met2 met3 met4 met5", layers); \
+	    for (i = 1; i <= count; i++) { print "    LAYER " layers[i] " ;"; print "      RECT 0 0 " size " ;" } next } \
+	  skip && /^  END$$/ { skip = 0 } !skip' $(ABSTRACT_GOOD) > $(ABSTRACT_BAD)/whole_cover.lef
+	@awk '{ print } /^    LAYER met2 ;$$/ && !done { print "      RECT 100 1800 110 1810 ;"; done = 1 }' \
+	  $(ABSTRACT_GOOD) > $(ABSTRACT_BAD)/corner_obstruction.lef
+	@awk '/^  PIN core_clk$$/ { pin = 1 } pin && /^ *RECT / { $$2 = 100; $$4 = 100.3; print "        " $$0; pin = 0; next } \
+	  { print }' $(ABSTRACT_GOOD) > $(ABSTRACT_BAD)/corner_pin.lef
+	@awk '/^    LAYER / { layer = $$2 } !(layer == "met3" && /RECT/ && obs) { print } /^  OBS$$/ { obs = 1 }' \
+	  $(ABSTRACT_GOOD) > $(ABSTRACT_BAD)/met3_open.lef
+	@sed '/^  CLASS BLOCK ;$$/a\  DENSITY ;' $(ABSTRACT_GOOD) > $(ABSTRACT_BAD)/unknown_line.lef
+	@for name in whole_cover corner_obstruction corner_pin met3_open unknown_line; do \
+	  if cmp -s $(ABSTRACT_BAD)/$$name.lef $(ABSTRACT_GOOD); then echo "the bad case $$name changed nothing"; exit 1; fi; \
+	  if $(call abstract_check,$(ABSTRACT_BAD)/$$name.lef,$(FLOW)/final.gds,$(ABSTRACT_BAD)/$$name.txt) > /dev/null; then \
+	    cat $(ABSTRACT_BAD)/$$name.txt; echo "the abstract check passed $$name"; exit 1; fi; \
+	  echo "$$name: $$(tail -n 1 $(ABSTRACT_BAD)/$$name.txt)"; \
+	done
+	@grep "^FAIL corner obstruction met5" $(ABSTRACT_BAD)/whole_cover.txt
+	@grep "^FAIL grid met5 only" $(ABSTRACT_BAD)/whole_cover.txt
+	@grep "^FAIL overlap" $(ABSTRACT_BAD)/whole_cover.txt
+	@grep "^FAIL corner obstruction met2" $(ABSTRACT_BAD)/corner_obstruction.txt
+	@grep "^FAIL corner pin met2" $(ABSTRACT_BAD)/corner_pin.txt
+	@grep "^FAIL closed met3" $(ABSTRACT_BAD)/met3_open.txt
+	@grep "cannot read .*DENSITY" $(ABSTRACT_BAD)/unknown_line.txt
 
 include checks.mk
 include flow/clock.mk

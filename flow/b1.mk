@@ -141,5 +141,14 @@ $(B1_FLOW)/views_out/htp_core_ss_100C_1v60.lib $(B1_FLOW)/views_out/htp_core.lef
 $(B1_FLOW)/views_out/htp_core_ff_n40C_1v95.lib: $(B1_FLOW)/6_final.odb flow/views.tcl
 	$(call write_views,$(B1_FLOW),fast,$(B1_THREADS))
 
-$(HANDOFF_B1)/htp_core.lef: $(B1_HANDOFF_VIEWS) $(B1_FLOW)/final.gds $(B1_FLOW)/final.v
+$(HANDOFF_B1)/htp_core.lef: $(B1_HANDOFF_VIEWS) $(B1_FLOW)/final.gds $(B1_FLOW)/final.v $(B1_FLOW)/views_out/abstract_check.txt
 	$(call copy_views,$(B1_FLOW),$(HANDOFF_B1))
+
+# B1's abstract against B1's GDS, as A0's (check-abstract), and the same as A0's
+.PHONY: check-abstract-b1
+check-abstract-b1: $(B1_FLOW)/views_out/abstract_check.txt
+
+$(B1_FLOW)/views_out/abstract_check.txt: $(B1_FLOW)/views_out/htp_core.lef $(B1_FLOW)/final.gds scripts/check_abstract.py \
+    $(A0_FLOW)/views_out/htp_core.lef
+	cmp $(A0_FLOW)/views_out/htp_core.lef $(B1_FLOW)/views_out/htp_core.lef
+	$(call check_abstract,$(B1_FLOW))
