@@ -21,7 +21,14 @@ layout, A0's to ``build/handoff/`` and B1's to ``build/handoff/b1/``:
    * - ``htp_core.gds``
      - layout, SRAM macros included, pins on the drawing and pin layers
    * - ``htp_core.lef``
-     - abstract: outline, pins, obstructions on met1 to met4 and the met5 grid
+     - abstract: the outline without the PLL corner as OVERLAP obstructions;
+       pins; li1 to met4 obstructed over the outline without the corner, but
+       for a gap of the layer's spacing round each pin; met5 obstructed by the
+       grid's straps as drawn; nothing in the corner on any layer.
+       ``make views`` checks it against the revision's GDS
+       (``check-abstract``; ``check-abstract-fails`` shows the check failing
+       on an abstract closed over the whole block, on a shape in the corner,
+       on met3 left open and on a line it does not know)
    * - ``htp_core_ss_100C_1v60.lib``, ``htp_core_ff_n40C_1v95.lib``
      - timing models for setup (slow) and hold (fast), each written with only
        its own corner loaded
@@ -72,7 +79,13 @@ Floorplan and pins
 ==================
 
 The block is 2,617.4 x 2,015.5 um. Its north-west corner, 360 x 360 um, is kept
-free of cells, routing and power on every layer for the sampling PLL.
+free of cells, routing and power on every layer for the sampling PLL, and the
+abstract has no pin or obstruction there. The abstract's SIZE is the full
+rectangle; the L-shaped outline that leaves the corner out is given as
+OVERLAP obstructions, last in the abstract's OBS, which a placer reads where
+the technology LEF has a layer of type OVERLAP. sky130A's has none: add one,
+or a reader drops those obstructions with a warning (OpenROAD does, and keeps
+the rest) and sees the block over the PLL.
 ``in_valid`` and ``in_data`` enter on the west edge below that corner,
 ``core_clk`` on the north edge just east of it, ``link_clk``, ``link_rst_n``
 and the outputs on the east edge near the south-east corner, and the control
