@@ -11,7 +11,9 @@ Views
 =====
 
 ``make views`` writes the hand-off set of each revision from its routed
-layout, A0's to ``build/handoff/`` and B1's to ``build/handoff/b1/``:
+layout, A0's to ``build/handoff/`` and B1's to ``build/handoff/b1/``. The sets
+of release 1.5 were written in run r39, and every figure on this page is that
+run's:
 
 .. list-table::
    :header-rows: 1
@@ -96,13 +98,14 @@ Power
 =====
 
 VPWR and VGND are met5 straps that run east-west across the block, with pins
-at both ends on the west and east edges, where the chip's ring should abut.
-The block's static drop on the workload is 0.27% on the worse rail (4.8 mV,
-A0 in run r21), inside the 1.5% share that the block takes of the 3% limit;
-the chip's grid up to the ring keeps the other 1.5%. Power on the sustained
-workload is 218.6 mW at the typical corner (A0, r21). The SRAMs' views give
-only what their Liberty states, so the figure is an estimate. B1's figures
-are in its run record.
+at both ends on the west and east edges, where the chip's ring should abut;
+the straps beside the PLL corner start east of it and have their pin at the
+east end only. The block's static drop on the workload is 0.27% on the worse
+rail (4.9 mV, A0), inside the 1.5% share that the block takes of the 3%
+limit; the chip's grid up to the ring keeps the other 1.5%. Power on the
+sustained workload is 218.8 mW at the typical corner (A0). The SRAMs' views
+give only what their Liberty states, so the figure is an estimate. B1's
+figures are in the run's record.
 
 Clocks and resets
 =================
@@ -111,7 +114,7 @@ Clocks and resets
 block synchronizes everything that crosses. Each clock's tree is built inside
 the block, the same in both revisions. The chip balances its other sinks of
 each clock to the block's insertion delay, counted from the clock pin on
-the routed layout with sign-off's extraction (run r21):
+the routed layout with sign-off's extraction:
 
 .. list-table::
    :header-rows: 1
@@ -120,18 +123,15 @@ the routed layout with sign-off's extraction (run r21):
      - ss 1.60 V 100 C: insertion, mean
      - ff 1.95 V −40 C: insertion, mean
    * - ``core_clk``
-     - 5.23 to 5.47 ns, 5.35 ns
-     - 1.90 to 2.02 ns, 1.96 ns
+     - 5.23 to 5.49 ns, 5.38 ns
+     - 1.91 to 2.04 ns, 1.97 ns
    * - ``link_clk``
-     - 1.75 to 1.81 ns, 1.78 ns
-     - 0.66 to 0.68 ns, 0.67 ns
+     - 1.75 to 1.88 ns, 1.81 ns
+     - 0.65 to 0.70 ns, 0.68 ns
 
 Both clocks meet the specification's insertion and skew targets at both
-corners (``core_clk``'s skew is 0.243 ns at ss and 0.115 ns at ff); the
-block's own timing includes that skew. From release 1.2 on, ``core_clk``'s
-tree has a designed trunk, and its mean insertion at ss is 5.35 ns against
-6.52 ns in releases 1.0 and 1.1 (2.36 ns at ff then), which the chip's
-balance of its other ``core_clk`` sinks must follow. Input budgets
+corners (``core_clk``'s skew is 0.256 ns at ss and 0.128 ns at ff); the
+block's own timing includes that skew. Input budgets
 are 5.0 ns on the samples and 4.0 ns on ``rst_n``, ``turn_marker`` and
 ``freeze``, output data is valid 3.5 ns before the next ``link_clk`` edge,
 and every port expects a driver like ``sky130_fd_sc_hd__buf_2`` and a 10 fF
@@ -145,7 +145,7 @@ Test
 ====
 
 Scan runs at 20 MHz on both clocks with ``scan_en`` and ``test_mode`` at 1 and
-both resets held inactive. There are eight chains of 1,293 or 1,294 flops,
+both resets held inactive. There are eight chains of 1,336 or 1,337 flops,
 from ``scan_in[i]`` to ``scan_out[i]``; chain 7 passes from ``core_clk`` to
 ``link_clk`` through a lockup latch. In functional mode ``scan_en`` and
 ``test_mode`` must be 0.
