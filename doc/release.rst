@@ -2,6 +2,43 @@
 Helmsdale-HTP core: the releases
 ================================
 
+Release 1.5
+===========
+
+Release 1.5 is the commit tagged ``v1.5``; both revisions were built and
+judged from a clean checkout of 1db88b8 in run r39, and the commits after it
+on that line change only documents. Its RTL, floorplan, settings and layout
+are release 1.4's, built again to the same figures. What changes is the
+abstract in both hand-off sets: it leaves the PLL corner free on every
+layer, gives the L-shaped outline as OVERLAP obstructions, closes li1 to
+met4 elsewhere and obstructs met5 by its grid alone, where release 1.4's
+closed every layer over the whole block; ``make views`` now checks each
+abstract against its revision's GDS before the set is written
+(integration notes, Views). The interface document and the specification
+state six outcomes at the ports that they left open, and the integration
+notes take every figure from this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Result of the sign-off command
+     - Open groups
+   * - A0 (``htp_core``)
+     - SIGNOFF OPEN, 27 groups passed, lock passed alone (r39)
+     - goals: die area 5,275,422 um2 against the 5,085,000 um2 goal
+   * - B1 (``htp_core_b1``)
+     - SIGNOFF OPEN, 28 groups passed, ``frozen`` among them, lock passed
+       alone (r39)
+     - goals: the same die area
+
+Neither revision is signed off: only SIGNOFF PASS would sign one off. The
+figures of r39 are release 1.4's below to the last digit; the abstract check
+passed on both revisions (37 items each), and B1's abstract is A0's byte for
+byte.
+
+Still open: as release 1.4.
+
 Release 1.4
 ===========
 

@@ -245,6 +245,15 @@ The project's own checks
        the project constraints' port, group and design slacks within 1 ps
      - an input delay 0.1 ns late; the sign-off budget script sourced; an output
        hold delay dropped (``make check-handoff-sdc-fails``)
+   * - ``make check-abstract``, ``make check-abstract-b1``
+     - each revision's abstract against its GDS: no pin or obstruction in the
+       PLL corner on any layer, the outline without it as OVERLAP (last in
+       OBS), li1 to met4 closed but for a gap of the layer's spacing round
+       each pin, met5 obstructed by the drawn grid alone, every drawn shape
+       obstructed or a pin, every line understood; B1's equal to A0's
+     - every layer closed over the whole block; a met2 obstruction and a pin
+       in the corner; met3 left open; an unknown line
+       (``make check-abstract-fails``)
    * - ``make channel-study``
      - pins, passing nets, tracks and cells by floorplan region of a routed
        layout, every region and section present

@@ -379,6 +379,28 @@ of macros, halos and keep-out.
      - 0 (router)
      - 54,714 logic cells, 4,100 clock cells; B1 38 spares used
      - 47.6%
+   * - `r38 <r38.rst>`_
+     - 6af42f6 (release 1.4's), rebuilt
+     - both layouts and their checks; sign-off runs stopped by hand;
+       abstract check on release 1.4's abstract: 10 items failed
+     - +0.146 / +1.727 (A0 flow)
+     - 0
+     - +0.056 (ff, flow)
+     - as r32
+     - 0 (router)
+     - as r32
+     - 47.6%
+   * - `r39 <r39.rst>`_
+     - 1db88b8, release run (release 1.5)
+     - release 1.4's layout with the abstract written anew: both revisions
+       SIGNOFF OPEN (goals only), abstract check passed on both
+     - +0.147 / +1.727 (A0), +0.139 (B1)
+     - 0
+     - +0.056 (ff)
+     - as r32
+     - 0 (router)
+     - as r32
+     - 47.6%
 
-``runs/signoff.csv`` holds the main figures of both revisions from r32,
+``runs/signoff.csv`` holds the main figures of both revisions from r39,
 written by the sign-off command's ``--record`` option.
